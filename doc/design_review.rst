@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading and arithmetic. Each row gives a failing case that was shown against the plan, its severity, the fix that the specification adopted, and the testbench run or flow step that covers it. Runs are those of the top-level testbench (``+test=NAME``). A later change to the architecture is listed the same way, below the first table.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At LANES = 2 a 3,168-RE FR2 symbol takes 6,336 cycles to filter but arrives in 3,168, so the latency of the next symbol grows by thousands of cycles. A 275-RB symbol followed by a 24-RB one does the same at LANES = 4.
+     - serious
+     - The last RE of a symbol is held until the lanes will have finished the earlier symbols when its set is ready (CHEST specification, Input pacing).
+     - ``workload`` (latency figure), ``stalls`` (long symbol then short), latency assertion in every run; LANES = 2 run outside sign-off
+   * - R2
+     - One window bank per lane is reloaded at every segment start: 8 or more cycles lost a symbol, and 1-RB REG bundles run at 0.8 RE a cycle.
+     - serious
+     - Two window banks a lane; the idle one is preloaded in spare broadcast cycles and becomes active on the segment's first RE.
+     - ``workload`` (throughput goal), ``segments`` (1-RB bundles at full rate)
+   * - R3
+     - 40-bit sums wrap: lag 0 reaches 2^33 a pilot over four antennas, 792 pilots reach 2^42.6.
+     - serious
+     - 44-bit sums, still one adder in the one-cycle loop.
+     - ``fullscale`` (full-scale pilots over 275 RBs)
+   * - R4
+     - Lag products straddle segment edges and bitmap gaps, so a flat channel with 1-RB bundles reads a correlation of 0.67 and gets a long-delay set.
+     - serious
+     - Pairs only inside a segment, counted per lag; thresholds scaled by the counts.
+     - ``segments`` (flat channel with REG bundles and with a bitmap gap)
+   * - R5
+     - Gated units are never reset, because the gate enables load "closed" during reset.
+     - serious
+     - The synchronized reset is ORed into every gate enable; enable flops reset open; synchronizers and wake-up logic run on the ungated clock.
+     - four-state reset simulation; gate-level runs from random starts; ``idle``
+   * - R6
+     - presetn or a disable in mid-occasion changes the configuration that the clk side still reads, cutting a CORESET short.
+     - serious
+     - presetn clears only the enables and the APB state; enables apply at occasion starts; running contexts finish.
+     - ``apb`` (presetn alone and a disable in mid-occasion); crossing check
+   * - R7
+     - Coefficient writes collide with lanes still filtering, since single-port macros are read every cycle.
+     - serious
+     - Table writes only while the datapath is idle, otherwise ``apb_pslverr`` and no effect.
+     - ``apb`` (table write in mid-symbol)
+   * - R8
+     - Handshakes stay live for up to four edges after ``rst_n`` falls.
+     - serious
+     - ``re_ready``, ``est_valid`` and ``cov_valid`` are ANDed with the inverted synchronized reset (a flop).
+     - ``resets`` (assertion that no port transfers in reset; access in the first cycle after each reset)
+   * - R9
+     - The south macro row needs 264.6 um of a 264 um core.
+     - serious
+     - Columns face each other in pairs sharing one channel: 248.6 um.
+     - placed floorplan and the floorplan check in CI
+   * - R10
+     - The 47 um covariance macro and 28 um FIFO macros do not fit a 30 um north band.
+     - serious
+     - Sixteen macros on the south edge, the covariance and FIFO macros in the middle band.
+     - placed floorplan and the floorplan check in CI
+   * - R11
+     - A cell limit of 160,000 lets the size check pass up to 240,000 cells, above what sign-off fits on the machine.
+     - serious
+     - The flow fails a synthesized netlist over 110,000 cells; LANES goes down at that point.
+     - synthesis record in runs/ and the flow's cell-count guard
+   * - R12
+     - The throughput figure over the whole run includes pipeline fill and cannot reach 1,000 per kcycle.
+     - minor
+     - Counted from the first estimate to the last.
+     - ``workload`` (throughput goal)
+   * - R13
+     - Three overlapping full-band CORESETs need 2,475 pilot words a symbol against 1,024 a half.
+     - minor
+     - CORESETs of one carrier never share an RB in a symbol; the later context is refused with a flag.
+     - ``segments`` (overlapping context refused, REFUSED read and cleared)
+   * - R14
+     - The FIFO macros hold only 128 data bits; 22 sideband bits a word were not counted.
+     - minor
+     - Sideband regenerated from a queue of segment descriptors.
+     - sideband compared in every run
+   * - R15
+     - At LANES = 5 two REs complete in one cycle of four.
+     - minor
+     - A skid word would be needed. The RTL supports LANES = 2 and 4 only, so LANES = 5 is not built.
+     - not applicable at LANES = 4
+   * - R16
+     - With one tracker accumulator, filtering CORESETs one after another lets the next symbol overwrite unread pilots at LANES = 2.
+     - minor
+     - Filtering in ascending RE order; one tracker accumulator for each of the symbol's CORESETs.
+     - ``segments`` (three CORESETs in one symbol)
+   * - R17
+     - Arithmetic slips in the plan's latency sum and port counts.
+     - minor
+     - Corrected: 20 cycles, 155 RE input ports, 83 APB ports.
+     - pin-order view; latency derivation in CHEST specification
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The DMRS sequence of TS 38.211 section 7.4.1.3.2 counts from common RB 0, but the plan jumped ahead only to the CORESET's first RB counted from the carrier's RB 0. With RB 0 at common RB 24 every pilot is descrambled with the wrong bits, and a model written from the plan agrees.
+     - serious
+     - Each carrier has an offset from common RB 0, and each context a sequence origin (common RB 0, or its own lowest RB as for CORESET 0). Both enter the Gold start state. The model's test checks the sequence against values derived by brute force from the definition.
+     - ``apb`` (origin 1 at a nonzero RB, nonzero carrier offset), ``workload`` (offsets); model self-test
+   * - S2
+     - A busy bit that reaches pclk late lets a field write through after an occasion has started, while the sequencer reads the field unsynchronized.
+     - serious
+     - Configuration now stands in the clk domain. Every access to it crosses by the request and acknowledge handshake, and the clk side checks the write rules against its own state when the write arrives. This changes the plan, which kept the fields in the pclk domain as held data.
+     - ``apb`` (writes to enabled and busy contexts refused)
+   * - S3
+     - After a 64-cycle output stall the FIFO keeps a backlog, and the next symbol's first estimate leaves about 84 cycles after its last RE although the output is ready.
+     - serious
+     - The pacing rule also counts the estimate words not yet transferred, so the last RE waits until the backlog can drain in time.
+     - ``stalls`` (latency assertion after a long output stall)
+   * - S4
+     - Nothing defined the behaviour when ``cov_ready`` stays low: a matrix could be lost or mixed with the next occasion.
+     - serious
+     - Finished matrices stay in the state memory with a pending flag; the last RE of a symbol that would finish the context's next occasion is held until the matrix has left.
+     - ``covblock``
+   * - S5
+     - Idle was measured without RE traffic, although an idle slot can carry the REs of four carriers, and the front end's data registers would switch throughout.
+     - minor
+     - Symbols that match no CORESET clock only the handshake and symbol tracking; idle power is measured with four carriers' REs arriving and no occasion.
+     - ``idle`` (power activity)

@@ -1,0 +1,175 @@
+CHEST specification
+===================
+
+CHEST is the PDCCH DMRS channel estimator of the NR handset modem. The FFT hands it the REs of four receive antennas. The front end keeps the DMRS of each configured CORESET, descrambles them against the Gold sequence and forms least-squares (LS) pilots. A first pass over each carrier symbol accumulates the pilots' autocorrelation and picks one of 32 Wiener coefficient sets per CORESET. Filter lanes then smooth the pilots across each filter segment and produce an estimate for every RE. A tracker builds the 4x4 noise covariance from the pilot residuals and averages it across monitoring occasions. The block is implemented flat on ASAP7 at 1.475 GHz with four lanes, about 80,000 cells and 19 SRAM macros.
+
+What is visible at the ports and registers, and the exact arithmetic, are given in CHEST interface. This page describes how the block is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - job
+   * - APB slave
+     - ``u_apb``
+     - APB3 protocol in ``pclk``, ID and STATUS, the COEF_DATA holding registers, the request side of the register handshake
+   * - crossings
+     - ``u_cdc``
+     - reset synchronizers of both domains, the request and acknowledge synchronizers, the status bit synchronizers
+   * - sequencer
+     - ``u_seq``
+     - clk-side registers, Gold offset engine, occasion matching and context states, symbol descriptors, input pacing, unit clock enables
+   * - front end
+     - ``u_fe``
+     - input register, RB and RE position, DMRS selection, Gold generators, descrambling
+   * - first pass
+     - ``u_acorr``
+     - autocorrelation and noise sums for up to three CORESETs a symbol, set selection
+   * - pilot buffer
+     - ``u_pbuf``
+     - eight 256x128 macros in two halves, one carrier symbol of LS pilots a half
+   * - window
+     - ``u_win``
+     - walks the segments of a symbol, reads the pilots in ascending order, broadcasts one pilot word a cycle, issues the RE work items
+   * - filter lanes
+     - ``u_lane[LANES]``
+     - two window banks each, coefficient table copy in two 256x64 macros, one 8-tap output a cycle
+   * - tracker
+     - ``u_trk``
+     - residual outer products, per-symbol sums, 64x256 state macro, occasion covariance and average, covariance output
+   * - output stage
+     - ``u_out``
+     - gathers lane outputs into RE words, 64-deep FIFO in two 64x64 two-port macros with a bypass, sideband from a queue of segment descriptors, estimate output register
+
+``LANES`` in ``chest_pkg`` sets the number of lanes (2 to 5). Work items are (RE, antenna) pairs in ascending RE order with the antenna as the minor index, dealt to the lanes in turn. At LANES = 4 lane l always serves antenna l, so four lanes finish one RE of every antenna each cycle. A lane keeps in its window banks only the antennas that it serves.
+
+Data flow and pipeline
+----------------------
+
+A carrier symbol moves through three phases. While it arrives, the front end writes its pilots into one half of the pilot buffer and the first pass accumulates their products. When its last RE has been taken, the first pass selects a set for each of its CORESETs. Filtering then reads the pilots back in ascending order while the next symbol arrives into the other half.
+
+The latency budget from the last RE at ``re_*`` to the first estimate at ``est_*`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input register, position and DMRS select, descramble
+     - 3
+   * - autocorrelation product and accumulate (one-cycle loop)
+     - 3
+   * - set selection (threshold compare bank)
+     - 3
+   * - set index to the lanes, coefficient read and register
+     - 3
+   * - multiply, adder tree, round and saturate
+     - 5
+   * - lane to output wire stage, gather, output register (FIFO bypassed)
+     - 3
+   * - total
+     - 20
+
+This leaves 4 cycles of the 24 allowed. The window for a symbol's first segment is loaded while the symbol still arrives, so it costs nothing after the last RE. The last pilot of a symbol lies on subcarrier 9 of its last RB, two REs before the last RE, so the 3 cycles of the front end overlap the end of the symbol.
+
+At LANES = 4 with back-to-back symbols the lanes finish symbol N about 9 cycles after the last RE of symbol N + 1 has arrived, exactly when the set of N + 1 is ready. The sustained rate therefore has no bubble, and the second window bank hides every segment start.
+
+Front end
+~~~~~~~~~
+
+The input register is always clocked for the handshake and sideband. Its data bits are enabled only on pilot subcarriers of symbols that the sequencer has matched, and on the first four REs of every symbol while the match is still being made.
+
+Position counters give the RB and subcarrier of each RE. Pilot subcarriers 1, 5 and 9 go into a four-entry pilot queue. The queue waits at the start of a symbol while the Gold generators are loaded (about 8 cycles) and then drains at one pilot a cycle, so it is empty again long before the end of the symbol and adds nothing to the latency.
+
+Each of the three CORESET slots of a symbol has a Gold generator (x1 and x2, 31 bits each) that advances two bits per pilot from its start pilot. Its start state is x1(N0) and x2(N0). For origin 0, N0 = 1600 + 6 x offset at pilot 0, and for origin 1, N0 = 1600 at the CORESET's lowest RB. x1(N0) depends only on the carrier offset. x2 is linear in c_init: with r(z) = z^N0 mod (z^31 + z^3 + z^2 + z + 1), x2(N0 + q) = sum over i of r_i x2(i + q). The sequencer's Gold offset engine computes x1(N0) and r for each carrier when its CARRIER register is written, by stepping both registers 64 bits a cycle. At a symbol start the jump needs only c_init, 31 further steps of x2 and an AND-XOR array, pipelined over 3 cycles.
+
+First pass
+~~~~~~~~~~
+
+The pilot stream from the front end carries a slot number (0 to 2) and a segment-start flag. Per slot the first pass keeps R0, R1, R2 and D in 44-bit registers and the counts n0, n1, n2 in 10 bits. The products of a pilot with the two previous pilots of its segment are registered, then added into the slot's registers in one cycle with nothing else in the loop. After the symbol's last pilot, the set of each slot is computed by one normalizer and compare bank in three cycles, slot 0 first. Slots are numbered in order of each CORESET's lowest RB, so slot 0 is always the first to be filtered.
+
+44 bits are needed because a 275-RB symbol has up to 825 pilots of up to 2^33 each over four antennas (2^42.7), and lags 1 and 2 are signed.
+
+Window and lanes
+~~~~~~~~~~~~~~~~
+
+The window unit walks the RBs of the symbol in 6-RB groups, skips groups that no CORESET holds in one cycle each, and issues the REs of every segment. For a segment it first preloads the idle bank of each lane with the segment's pilots 0 to 4 (window positions 3 to 7, positions 0 to 2 zero). The bank becomes active on the segment's first RE. Every fourth RE the active bank shifts by one pilot and takes the next pilot word, or zero past the segment's end. Preloads and shifts share the single broadcast word of each cycle. A segment of R RBs needs 3R broadcasts over 12R cycles at LANES = 4, so the preload of the next segment always finishes in time, even for 1-RB segments.
+
+Each lane reads one coefficient word every cycle from its two 256x64 macros at address 8 set + 4 edge + phase. The multiply and adder tree take five stages: partial products of the 16-bit tap and the 16-bit pilot component, two adder stages, the final sum, then round and saturate.
+
+Tracker
+~~~~~~~
+
+At each pilot RE the lanes pass the LS pilot of the window centre along with the estimate, so the tracker forms the residual without a second pilot read. The 16 real products are added into the sums of the RE's slot. The tracker keeps two sets of three slot accumulators, one for the symbol being filtered and one being written back, because symbols follow without a gap. After a symbol, each slot's sums are added into the context's running sums in the state macro (read, add, write). After the occasion's last symbol a sequential divider forms the 16 values of C, and the average A is updated and written with a pending flag. The covariance output sends the pending matrices in context order and clears each flag when beat 3 has been taken.
+
+State macro map, for context k: words 4k to 4k + 2 hold the 16 running sums of 44 bits and the count n, word 4k + 3 holds the average A as 16 values of 16 bits in beat order. A running-sum read and a write-back of the same context meet when one carrier runs back-to-back symbols of one CORESET; the write-back data is then forwarded to the read.
+
+Output stage
+~~~~~~~~~~~~
+
+The output stage gathers the lane outputs into RE words and pushes them into a 64-word FIFO built from two 64x64 two-port macros (bits 63:0 and 127:64). When the FIFO is empty and the output register is free, a word bypasses the FIFO. The sideband is not stored in the FIFO. A queue of eight segment descriptors (carrier, CORESET index, symbol, first RB, RB count, last flag) regenerates it at the output. The window stops issuing when the words in the FIFO and in flight would exceed 64.
+
+Input pacing
+~~~~~~~~~~~~
+
+The sequencer takes the last RE of a matched symbol only when
+
+* the REs of earlier symbols not yet issued to the lanes need at most 12 cycles of lane time (12 LANES/4 REs), and
+* the estimate words of earlier symbols not yet transferred at ``est_*`` number at most 20, and
+* the symbol does not finish an occasion of a context that is still pending.
+
+The first two bounds follow from the pipeline: a symbol's first estimate leaves at the latest of 20 cycles after the last RE, 12 cycles after the earlier work has been issued, and one cycle after the words ahead of it. The second bound covers a FIFO that filled while ``est_ready`` was low.
+
+Symbol descriptors
+~~~~~~~~~~~~~~~~~~
+
+The sequencer keeps a queue of three symbol descriptors: the symbol arriving, the symbol being filtered and one that is finishing. A descriptor holds the carrier, slot, symbol, N_RB, and for each of up to three slots the context, bitmap, bundle code, granularity, CORESET index, set and whether the symbol ends the context's occasion. Two halves of the pilot buffer suffice for three descriptors because the pacing rule leaves the oldest symbol at most 12 cycles of issue, by which time its last pilot has been read.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro
+     - count
+     - organization
+     - enable
+   * - pilot buffer
+     - ``fakeram_256x128``
+     - 8
+     - 2 halves of 4; pilot j of a symbol in macro j mod 4 of its half at address j div 4
+     - one write a pilot, reads while filtering
+   * - coefficient tables
+     - ``fakeram_256x64``
+     - 2 a lane
+     - taps 0 to 3 and 4 to 7 of one word
+     - read every cycle while the lane works, written over APB only when the datapath is idle
+   * - covariance state
+     - ``fakeram7_64x256``
+     - 1
+     - 4 words a context for 12 contexts
+     - read and written at symbol ends
+   * - output FIFO
+     - ``fakeregfile_64x64``
+     - 2
+     - one 128-bit RE word, 64 deep
+     - push and pop only
+
+Every macro sits behind a wrapper with its own clock enable, and its output is registered next to the macro because reads take 218 ps. The kit ships no usable model for ``fakeram7_64x256`` or ``fakeregfile_64x64``, so the project has its own models with the LEF's pins (in ``macros/``). Macro timing has a typical view only, so figures that rest on it are estimates and carry a 10% derate. Macro write and clock enables are held off while ``scan_en`` is high.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters on the west edge. Each clk-domain unit except the sequencer has a root-level integrated clock gate behind the clock-gate wrapper. Its enable comes from a flop beside the gate, clocked from the gate's own input net and loaded one cycle ahead from the sequencer's decision, so no late logic reaches a gate near the root. Register banks below add second-level gates. The gates' test enable is ``scan_en``. Each domain's synchronized reset is ORed into every gate enable, and the enable flops reset to open, so every register sees clock edges while it is in reset. The reset and handshake synchronizers and the sequencer's wake-up logic run on the ungated clock.
+
+Resets are synchronous inside. The synchronizers are listed in CHEST interface (Resets). ``re_ready``, ``est_valid`` and ``cov_valid`` are ANDed with the inverse of the synchronized clk reset, which is a flop output.
+
+Register accesses that need the clk domain use a four-phase request and acknowledge handshake. The request holds the address, the write data and the three COEF_DATA holding registers stable until the acknowledge returns. The acknowledge holds the read data and the error bit. Each side forces its request or acknowledge to idle while the other domain's synchronized reset is asserted.
+
+Full scan has 16 chains: 14 on ``clk`` and 2 on ``pclk``, balanced after synthesis, and no chain mixes the two clocks. ASAP7's scan flops have only QN and no asynchronous reset, so the RTL uses no asynchronous reset and the chains invert. Flops are swapped to scan flops after the floorplan and stitched by location after global placement.
