@@ -173,3 +173,72 @@ Resets are synchronous inside. The synchronizers are listed in CHEST interface (
 Register accesses that need the clk domain use a four-phase request and acknowledge handshake. The request holds the address, the write data and the three COEF_DATA holding registers stable until the acknowledge returns. The acknowledge holds the read data and the error bit. Each side forces its request or acknowledge to idle while the other domain's synchronized reset is asserted.
 
 Full scan has 16 chains: 14 on ``clk`` and 2 on ``pclk``, balanced after synthesis, and no chain mixes the two clocks. ASAP7's scan flops have only QN and no asynchronous reset, so the RTL uses no asynchronous reset and the chains invert. Flops are swapped to scan flops after the floorplan and stitched by location after global placement.
+
+Floorplan
+---------
+
+Utilization counts standard cells and macros over the core area, as the floorplan and the sign-off placement figure do. The macros take 18,878 um2 of LEF area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 8
+     - 11,236
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 8
+     - 5,618
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1
+     - 1,556
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 2
+     - 468
+
+With the planned 10,500 um2 of standard cells, 63% gives a core of 46,600 um2, which is 264 by 176 um at 3:2. The flow derives the core from the synthesized cell area in the same way, so the outline follows the netlist until the RTL is frozen.
+
+No macro sits on the north edge, because all wide traffic enters and leaves there. Sixteen macros stand in twelve 84 um columns along the south edge: the eight pilot macros in the middle, the coefficient stacks of lanes 0 and 1 (two 256x64 macros each) at the west end and those of lanes 2 and 3 at the east end. The macros' pins lie on one long side, so the columns face each other in pairs, the west one mirrored, and each pair's pin fields share one 8 um channel. Pairs abut back to back. Twelve columns of 16.72 um and six channels take 248.6 um of the core width. The channels hold the pin access and the hold buffers.
+
+The window logic lies just above the pilot row and each lane above its coefficient stack. A middle band about 60 um deep holds the lanes, the sequencer and the APB slave on the west side, the covariance macro (47 um high) at the west under the covariance pins, and the two FIFO macros at the middle under the estimate pins. A north band about 30 um deep holds only the I/O stages under their pins: the front end and first pass at the north-east under ``re_*``, the gather and output registers in the middle under ``est_*``, and the covariance output registers at the north-west under ``cov_*``.
+
+The north edge carries, west to east, ``cov_*``, ``est_*`` and ``re_*``, the order that the neighbouring block sets. Within each interface the order is valid, ready, sideband from its most significant bit, then data from bit 0 eastward. APB, test, clocks and resets enter on the west edge. Signals route on M1 to M7.
+
+Power grid
+----------
+
+The grid ends in an M8 and M9 mesh fed from a bump array on a 50 um pitch over the block, VDD and VSS alternating as a checkerboard, each bump modelled as the feed points on its rail's M9 straps under a 25 um pad. Straps below M8 stay sparse to leave signal tracks. The specification's static drop is 3% a rail at 1.25 times full-load power. Because static drop scales with current, that is 2.4% at the workload's own power, which is the limit that sign-off applies. Macro power for the drop is, when enabled every cycle, 3.0 mW for a 256x128, 1.8 mW for a 256x64, 2.5 mW for the 64x256 and 1.2 mW for a 64x64 register file, and a tenth of that otherwise, weighted by the enable duty that the workload shows.
+
+Power scenarios
+---------------
+
+Ratios use the standard-cell power of the routed netlist at the typical corner, with activity from testbench runs on that netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - run
+     - stimulus
+     - bound
+   * - full load
+     - ``workload``
+     - four FR2 carriers (120 kHz, 264 RBs), full-band CORESETs in back-to-back symbols, an RE every cycle
+     - reference
+   * - one carrier
+     - ``one_carrier``
+     - one FR1 carrier (30 kHz, 273 RBs), back-to-back CORESET symbols, one RE every 16 cycles
+     - 40% of full load
+   * - idle
+     - ``idle``
+     - four carriers' REs arriving, contexts configured, no monitoring occasion
+     - 15% of full load
+
+The idle run keeps the REs of four carriers arriving, because the FFT does not stop in a slot without an occasion. It is therefore harder than idle with a silent input.
