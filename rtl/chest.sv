@@ -114,6 +114,7 @@ module chest
   logic         desc_pop;
   logic         issue;
   logic         filter_idle;
+  logic         filter_active;
 
   // pilot buffer read
   logic                  pbuf_read;
@@ -284,7 +285,8 @@ module chest
     .read(pbuf_read),
     .read_half(pbuf_read_half),
     .read_index(pbuf_read_index),
-    .read_data(pbuf_read_data)
+    .read_data(pbuf_read_data),
+    .filter_active
   );
 
   chest_win u_win (
@@ -310,7 +312,8 @@ module chest
     .segment,
     .out_allow,
     .filter_start,
-    .filter_slots
+    .filter_slots,
+    .filter_active
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -324,7 +327,8 @@ module chest
       .coef_write_valid,
       .lane_pilot,
       .lane_item,
-      .lane_result(lane_result[lane])
+      .lane_result(lane_result[lane]),
+      .filter_active
     );
   end
 
@@ -349,7 +353,8 @@ module chest
     .est_last,
     .residual_valid,
     .residual,
-    .residual_end
+    .residual_end,
+    .filter_active
   );
 
   chest_trk u_trk (

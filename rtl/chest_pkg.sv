@@ -70,7 +70,7 @@ package chest_pkg;
   // one CORESET of a symbol
   typedef struct packed {
     logic              valid;
-    logic [3:0]        context;
+    logic [3:0]        context_index;
     logic [1:0]        coreset;
     logic [GROUPS-1:0] groups;
     logic [1:0]        bundle;
@@ -175,7 +175,7 @@ package chest_pkg;
   // contexts of the symbol that the filter starts, for the tracker
   typedef struct packed {
     logic             valid;
-    logic [3:0]       context;
+    logic [3:0]       context_index;
     logic             starts_occasion;
     logic             ends_occasion;
   } trk_slot_t;
