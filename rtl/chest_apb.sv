@@ -146,8 +146,13 @@ module chest_apb
     end
   end
 
+  // Reset the read data too, so that a bus monitor never sees an unknown
+  // value on the slave's outputs before the first access.
   always_ff @(posedge pclk) begin
-    if (local_access | refuse_at_once | abort) begin
+    if (reset) begin
+      apb_prdata <= '0;
+      apb_pslverr <= 1'b0;
+    end else if (local_access | refuse_at_once | abort) begin
       apb_prdata <= local_data;
       apb_pslverr <= refuse_at_once | abort;
     end else if (complete) begin
