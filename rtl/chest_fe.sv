@@ -1,0 +1,366 @@
+// Front end: DMRS selection, Gold sequence and least-squares pilots
+//
+// Every pilot subcarrier of a symbol that is matched, or not yet matched, goes
+// through a four-entry queue, because the Gold generators of a slot advance on
+// every pilot of the carrier from their start and not only on the CORESET's
+// own. The queue waits at a symbol's start until the match has been made and
+// the generators are loaded, then drains at one pilot a cycle. Pilots of RBs
+// that belong to a slot leave descrambled on the pilot stream.
+
+module chest_fe
+  import chest_pkg::*;
+  import chest_seq_gold_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        scan_en,
+  input  logic                        re_valid,
+  output logic                        re_ready,
+  input  logic [127:0]                re_data,
+  input  logic [1:0]                  re_carrier,
+  input  logic [9:0]                  re_frame,
+  input  logic [6:0]                  re_slot,
+  input  logic [3:0]                  re_symbol,
+  input  logic                        re_first,
+  input  logic                        re_last,
+  input  carrier_cfg_t [CARRIERS-1:0] carrier_cfg,
+  output logic                        symbol_start,
+  output logic [1:0]                  symbol_carrier,
+  output logic [9:0]                  symbol_frame,
+  output logic [6:0]                  symbol_slot,
+  output logic [3:0]                  symbol_number,
+  output logic                        symbol_accepted,
+  input  logic                        match_valid,
+  input  fe_match_t                   match,
+  input  logic                        pace_hold,
+  output logic                        fe_active,
+  output logic                        pilot_valid,
+  output pilot_t                      pilot,
+  output logic                        pilots_start,
+  output logic                        pilots_end,
+  output logic                        written_half,
+  output logic [PILOT_BITS:0]         written_count
+);
+
+  // input register and RE position, on the free clock
+  logic                  known;
+  logic                  matched;
+  logic                  in_valid;
+  logic                  in_first;
+  logic [127:0]          in_data;
+  logic [3:0]            in_subcarrier;
+  logic [8:0]            in_rb;
+  logic [5:0]            in_group;
+  logic [2:0]            in_group_rb;
+  logic [PILOT_BITS-1:0] in_index;
+  logic                  in_pilot;
+  logic                  in_last_pilot;
+
+  chest_fe_input u_input (
+    .clk,
+    .reset,
+    .scan_en,
+    .re_valid,
+    .re_ready,
+    .re_data,
+    .re_carrier,
+    .re_frame,
+    .re_slot,
+    .re_symbol,
+    .re_first,
+    .re_last,
+    .carrier_cfg,
+    .match_valid,
+    .match_matched(match.matched),
+    .pace_hold,
+    .symbol_start,
+    .symbol_carrier,
+    .symbol_frame,
+    .symbol_slot,
+    .symbol_number,
+    .symbol_accepted,
+    .known,
+    .matched,
+    .in_valid,
+    .in_first,
+    .in_data,
+    .in_subcarrier,
+    .in_rb,
+    .in_group,
+    .in_group_rb,
+    .in_index,
+    .in_pilot,
+    .in_last_pilot
+  );
+
+  // root clock, open from a symbol's start until its match is known, and while
+  // a matched symbol is in work
+  logic unit_clock;
+
+  chest_root_gate u_root_gate (
+    .clk,
+    .reset,
+    .enable_next(!known | fe_active),
+    .test_enable(scan_en),
+    .gated_clock(unit_clock)
+  );
+
+  // match of the symbol in progress
+  logic        match_seen;
+  logic        slots_clock;
+  fe_match_t   held;
+
+  chest_clock_gate u_match_gate (
+    .clk(unit_clock),
+    .enable(match_valid | reset),
+    .test_enable(scan_en),
+    .gated_clock(slots_clock)
+  );
+
+  always_ff @(posedge slots_clock) begin
+    held <= match;
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      match_seen <= 1'b0;
+    end else begin
+      match_seen <= match_valid;
+    end
+  end
+
+  // symbol control
+  logic running;
+  logic abort;
+  logic flush;
+  logic pop;
+  logic head_valid;
+  logic head_last;
+  logic done;
+  logic seed_ready;
+
+  // a symbol that ends early, outside the specification, is closed at the next one
+  assign abort = symbol_start && running;
+  assign flush = abort || (match_seen && !held.matched);
+
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      running <= 1'b0;
+    end else if (match_seen && held.matched) begin
+      running <= 1'b1;
+    end else if (abort || (pop && head_last)) begin
+      running <= 1'b0;
+    end
+  end
+
+  // pilot subcarriers into the queue
+  logic [SLOTS-1:0] member;
+  logic [SLOTS-1:0] segment;
+  logic [SLOTS-1:0] previous_member;
+  logic             push;
+  logic             rb_start;
+
+  assign rb_start = in_subcarrier == 4'd1;
+  assign push = in_valid && in_pilot && !(known && !matched) && !done && !flush;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic cut;
+      case (held.slots[slot].bundle)
+        2'd0: cut = 1'b1;
+        2'd1: cut = !in_group_rb[0];
+        2'd2: cut = in_group_rb == 3'd0 || in_group_rb == 3'd3;
+        default: cut = in_group_rb == 3'd0;
+      endcase
+      member[slot] = known && held.slots[slot].valid && held.slots[slot].groups[in_group];
+      segment[slot] = member[slot] && rb_start
+                      && ((in_group_rb == 3'd0 && !previous_member[slot])
+                          || (!held.slots[slot].contiguous && cut));
+    end
+  end
+
+  // on the free clock, because a symbol's first RE can come while the root clock is off
+  always_ff @(posedge clk) begin
+    if (reset || (in_valid && in_first)) begin
+      previous_member <= '0;
+      done <= 1'b0;
+    end else if (push) begin
+      previous_member <= member;
+      done <= in_last_pilot;
+    end
+  end
+
+  // only the RB 0 pilot can arrive before the match
+  assert property (@(posedge clk) disable iff (reset) !(push && !known && in_rb != '0));
+
+  logic [127:0]          head_data;
+  logic [PILOT_BITS-1:0] head_index;
+  logic [SLOTS-1:0]      head_member;
+  logic [SLOTS-1:0]      head_segment;
+  logic [SLOTS-1:0]      resolve_member;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      resolve_member[slot] = held.slots[slot].valid && held.slots[slot].groups[0];
+    end
+  end
+
+  chest_fe_queue u_queue (
+    .clk(unit_clock),
+    .reset,
+    .scan_en,
+    .flush,
+    .push,
+    .push_data(in_data),
+    .push_index(in_index),
+    .push_member(member),
+    .push_segment(segment),
+    .push_unknown(!known),
+    .push_rb_start(rb_start),
+    .push_last(in_last_pilot),
+    .resolve(match_seen && held.matched),
+    .resolve_member,
+    .pop,
+    .head_valid,
+    .head_data,
+    .head_index,
+    .head_member,
+    .head_segment,
+    .head_last
+  );
+
+  // Gold generators, one a slot
+  logic [SLOTS-1:0]     load;
+  logic [GOLD_BITS-1:0] load_x1;
+  logic [GOLD_BITS-1:0] load_x2;
+  logic [SLOTS-1:0]     step;
+  logic [SLOTS-1:0]     started;
+  logic [SLOTS-1:0][1:0] slot_bits;
+
+  chest_fe_seed u_seed (
+    .clk(unit_clock),
+    .reset,
+    .start(match_seen && held.matched),
+    .symbol_slot,
+    .symbol_number,
+    .slots(held.slots),
+    .gold(held.gold),
+    .load,
+    .load_x1,
+    .load_x2,
+    .ready(seed_ready)
+  );
+
+  assign pop = head_valid && running && seed_ready && !flush;
+
+  // origin 1 starts at the CORESET's lowest RB, which is its first member pilot
+  always_ff @(posedge unit_clock) begin
+    if (reset || (match_seen && held.matched)) begin
+      started <= '0;
+    end else if (pop) begin
+      started <= started | head_member;
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_gold
+    assign step[slot] = pop && held.slots[slot].valid
+                        && (!held.slots[slot].origin || started[slot] || head_member[slot]);
+
+    chest_fe_gold u_gold (
+      .clk(unit_clock),
+      .reset,
+      .scan_en,
+      .load(load[slot]),
+      .load_x1,
+      .load_x2,
+      .step(step[slot]),
+      .bits(slot_bits[slot])
+    );
+  end
+
+  // descrambling
+  logic [1:0]   pilot_bits;
+  logic [127:0] ls;
+  logic [1:0]   head_slot;
+  logic         keep;
+  logic         pilot_clock;
+
+  always_comb begin
+    pilot_bits = '0;
+    head_slot = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (head_member[slot]) begin
+        pilot_bits = pilot_bits | slot_bits[slot];
+        head_slot = head_slot | 2'(slot);
+      end
+    end
+  end
+
+  chest_fe_ls u_ls (
+    .received(head_data),
+    .bits(pilot_bits),
+    .pilot(ls)
+  );
+
+  assign keep = pop && head_member != '0;
+
+  chest_clock_gate u_pilot_gate (
+    .clk(unit_clock),
+    .enable(keep | reset),
+    .test_enable(scan_en),
+    .gated_clock(pilot_clock)
+  );
+
+  always_ff @(posedge pilot_clock) begin
+    pilot.data <= ls;
+    pilot.index <= head_index;
+    pilot.slot <= head_slot;
+    pilot.segment_start <= (head_member & head_segment) != '0;
+    pilot.half <= held.half;
+  end
+
+  // stream control
+  logic       closing;
+  logic [1:0] tail;
+
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      pilot_valid <= 1'b0;
+      pilots_start <= 1'b0;
+      closing <= 1'b0;
+      pilots_end <= 1'b0;
+      written_half <= 1'b0;
+      written_count <= {1'b1, PILOT_BITS'(0)};
+    end else begin
+      pilot_valid <= keep;
+      pilots_start <= match_seen && held.matched;
+      closing <= abort || (pop && head_last);
+      pilots_end <= closing;
+      if (pilots_start) begin
+        written_half <= held.half;
+        written_count <= '0;
+      end else if (pilots_end) begin
+        written_count <= {1'b1, PILOT_BITS'(0)};
+      end else if (pilot_valid) begin
+        written_count <= {1'b0, pilot.index} + 11'd1;
+      end
+    end
+  end
+
+  // active from the match until three cycles after pilots_end
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      fe_active <= 1'b0;
+      tail <= '0;
+    end else if (match_valid && match.matched) begin
+      fe_active <= 1'b1;
+      tail <= '0;
+    end else if (pilots_end) begin
+      tail <= 2'd3;
+    end else if (tail != '0) begin
+      tail <= tail - 2'd1;
+      fe_active <= tail != 2'd1;
+    end
+  end
+
+endmodule

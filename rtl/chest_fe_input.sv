@@ -1,0 +1,173 @@
+// RE handshake, input register and RE position
+//
+// The handshake, the sideband and the position counters run on the free clock,
+// so unmatched symbols are tracked at full rate with nothing else clocked. The
+// data half of the input register loads only on pilot subcarriers of symbols
+// that are matched or not yet matched. re_ready is a flop, computed a cycle
+// ahead so that it is low when the next RE is the last of a matched symbol and
+// pace_hold is high.
+
+module chest_fe_input
+  import chest_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        scan_en,
+  input  logic                        re_valid,
+  output logic                        re_ready,
+  input  logic [127:0]                re_data,
+  input  logic [1:0]                  re_carrier,
+  input  logic [9:0]                  re_frame,
+  input  logic [6:0]                  re_slot,
+  input  logic [3:0]                  re_symbol,
+  input  logic                        re_first,
+  input  logic                        re_last,
+  input  carrier_cfg_t [CARRIERS-1:0] carrier_cfg,
+  input  logic                        match_valid,
+  input  logic                        match_matched,
+  input  logic                        pace_hold,
+  output logic                        symbol_start,
+  output logic [1:0]                  symbol_carrier,
+  output logic [9:0]                  symbol_frame,
+  output logic [6:0]                  symbol_slot,
+  output logic [3:0]                  symbol_number,
+  output logic                        symbol_accepted,
+  output logic                        known,
+  output logic                        matched,
+  output logic                        in_valid,
+  output logic                        in_first,
+  output logic [127:0]                in_data,
+  output logic [3:0]                  in_subcarrier,
+  output logic [8:0]                  in_rb,
+  output logic [5:0]                  in_group,
+  output logic [2:0]                  in_group_rb,
+  output logic [PILOT_BITS-1:0]       in_index,
+  output logic                        in_pilot,
+  output logic                        in_last_pilot
+);
+
+  logic ready;
+  logic transfer;
+
+  assign re_ready = ready && !reset;
+  assign transfer = re_valid && re_ready;
+
+  // position of the RE in the input register
+  logic [11:0] count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_valid <= 1'b0;
+      in_first <= 1'b0;
+    end else begin
+      in_valid <= transfer;
+      in_first <= transfer && re_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      if (re_first) begin
+        in_subcarrier <= '0;
+        in_rb <= '0;
+        in_group <= '0;
+        in_group_rb <= '0;
+        in_index <= '0;
+        count <= 12'd1;
+      end else begin
+        in_subcarrier <= in_subcarrier == 4'd11 ? 4'd0 : in_subcarrier + 4'd1;
+        if (in_subcarrier == 4'd11) begin
+          in_rb <= in_rb + 9'd1;
+          in_group_rb <= in_group_rb == 3'd5 ? 3'd0 : in_group_rb + 3'd1;
+          if (in_group_rb == 3'd5) begin
+            in_group <= in_group + 6'd1;
+          end
+        end
+        in_index <= in_index + PILOT_BITS'(in_pilot);
+        count <= count + 12'd1;
+      end
+    end
+  end
+
+  assign in_pilot = in_subcarrier == 4'd1 || in_subcarrier == 4'd5 || in_subcarrier == 4'd9;
+
+  // sideband of the symbol, from its first RE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      symbol_start <= 1'b0;
+      symbol_accepted <= 1'b0;
+    end else begin
+      symbol_start <= transfer && re_first;
+      symbol_accepted <= transfer && re_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer && re_first) begin
+      symbol_carrier <= re_carrier;
+      symbol_frame <= re_frame;
+      symbol_slot <= re_slot;
+      symbol_number <= re_symbol;
+    end
+  end
+
+  // match state of the symbol in progress
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      known <= 1'b1;
+      matched <= 1'b0;
+    end else if (transfer && re_first) begin
+      known <= 1'b0;
+      matched <= 1'b0;
+    end else if (match_valid) begin
+      known <= 1'b1;
+      matched <= match_matched;
+    end
+  end
+
+  // last RE and last pilot of the symbol
+  logic [8:0]  rbs;
+  logic [11:0] last_re;
+  logic [11:0] before_last_re;
+  logic [8:0]  last_rb;
+
+  always_ff @(posedge clk) begin
+    rbs <= carrier_cfg[symbol_carrier].rbs;
+    last_re <= {rbs, 3'b000} + {1'b0, rbs, 2'b00} - 12'd1;
+    before_last_re <= {rbs, 3'b000} + {1'b0, rbs, 2'b00} - 12'd2;
+    last_rb <= rbs - 9'd1;
+  end
+
+  assign in_last_pilot = in_rb == last_rb && in_subcarrier == 4'd9;
+
+  // the next RE is the last one when count reaches 12 N_RB - 1
+  logic next_last;
+
+  assign next_last = transfer ? !re_first && count == before_last_re : count == last_re;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= 1'b1;
+    end else begin
+      ready <= !(pace_hold && matched && !(transfer && re_first) && next_last);
+    end
+  end
+
+  // data bits, only for pilot subcarriers that may be kept
+  logic data_clock;
+  logic next_pilot;
+
+  assign next_pilot = in_subcarrier == 4'd0 || in_subcarrier == 4'd4 || in_subcarrier == 4'd8;
+
+  chest_clock_gate u_data_gate (
+    .clk,
+    .enable((transfer && !re_first && next_pilot && !(known && !matched)) | reset),
+    .test_enable(scan_en),
+    .gated_clock(data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    in_data <= re_data;
+  end
+
+endmodule

@@ -1,0 +1,166 @@
+// Symbol descriptors and input pacing
+//
+// The three descriptors form a queue with the oldest at entry 0, so the filter
+// reads the head and the next symbol straight from flops. A matched symbol's
+// descriptor enters when an entry is free, and the sets from the first pass
+// fill the oldest descriptor that still lacks them. The pacing counters hold
+// the last RE of a matched symbol while earlier work would delay its first
+// estimate beyond the latency bound.
+
+module chest_seq_queue
+  import chest_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
+  input  logic                match_valid,
+  input  logic                current_matched,
+  input  symbol_desc_t        current,
+  input  logic [CONTEXTS-1:0] current_ends,
+  input  logic [13:0]         current_words,
+  input  logic                symbol_start,
+  input  logic                symbol_accepted,
+  input  logic                set_valid,
+  input  logic [1:0]          set_slot,
+  input  logic [4:0]          set_value,
+  input  logic                desc_pop,
+  input  logic                issue,
+  input  logic                est_transfer,
+  input  logic [CONTEXTS-1:0] cov_pending,
+  input  logic [CONTEXTS-1:0] busy,
+  input  logic                filter_idle,
+  input  logic                out_idle,
+  output symbol_desc_t        desc_head,
+  output logic                desc_head_valid,
+  output symbol_desc_t        desc_next,
+  output logic                desc_next_valid,
+  output logic                pace_hold,
+  output logic                datapath_idle
+);
+
+  localparam int DEPTH = 3;
+  localparam int UNISSUED_LIMIT = PACE_UNISSUED_CYCLES * LANES / 4;
+
+  symbol_desc_t [DEPTH-1:0] entry;
+  logic [1:0]               count;
+  logic                     waiting;
+  logic                     pop;
+  logic                     room;
+  logic                     allocate;
+  logic [1:0]               allocate_index;
+  logic [1:0]               set_index;
+  logic                     set_found;
+
+  assign pop = desc_pop && count != '0;
+  assign room = count < 2'(DEPTH) || pop;
+  assign allocate = (waiting || (match_valid && current_matched)) && room;
+  assign allocate_index = count - 2'(pop);
+
+  // oldest descriptor still waiting for its sets
+  always_comb begin
+    set_index = '0;
+    set_found = 1'b0;
+    for (int index = DEPTH - 1; index >= 0; index--) begin
+      if (2'(index) < count && !entry[index].sets_ready[SLOTS-1]) begin
+        set_index = 2'(index) - 2'(pop);
+        set_found = 1'b1;
+      end
+    end
+  end
+
+  // the youngest entry is open while its symbol's last RE has not been taken
+  logic open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+      waiting <= 1'b0;
+      open <= 1'b0;
+    end else begin
+      count <= count - 2'(pop) + 2'(allocate);
+      waiting <= (waiting || (match_valid && current_matched)) && !allocate;
+      open <= allocate || (open && !symbol_accepted && !symbol_start);
+    end
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic         entry_clock;
+    logic         load;
+    logic         fill;
+    symbol_desc_t shifted;
+    symbol_desc_t value;
+
+    assign load = allocate && allocate_index == index;
+    assign fill = set_valid && set_found && set_index == index;
+
+    if (index < DEPTH - 1) begin : g_shift
+      assign shifted = pop ? entry[index + 1] : entry[index];
+    end else begin : g_last
+      assign shifted = entry[index];
+    end
+
+    chest_clock_gate u_entry_gate (
+      .clk,
+      .enable(pop | load | fill | reset),
+      .test_enable(scan_en),
+      .gated_clock(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      value <= load ? current : shifted;
+      if (fill) begin
+        value.sets_ready[set_slot] <= 1'b1;
+        if (shifted.slots[set_slot].valid) begin
+          value.slots[set_slot].set <= set_value;
+        end
+      end
+    end
+
+    assign entry[index] = value;
+  end
+
+  // A symbol's sets can arrive while pace_hold still holds its last RE. We show
+  // them only once that RE has been taken, so the filter cannot start it early.
+  always_comb begin
+    desc_head = entry[0];
+    desc_next = entry[1];
+    if (open && count == 2'd1) begin
+      desc_head.sets_ready = '0;
+    end
+    if (open && count == 2'd2) begin
+      desc_next.sets_ready = '0;
+    end
+  end
+
+  assign desc_head_valid = count != '0;
+  assign desc_next_valid = count >= 2'd2;
+
+  // pacing counters
+  logic [13:0] unissued;
+  logic [9:0]  outstanding;
+  logic [13:0] accepted_words;
+
+  assign accepted_words = symbol_accepted && current_matched ? current_words : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unissued <= '0;
+      outstanding <= '0;
+      pace_hold <= 1'b0;
+      datapath_idle <= 1'b0;
+    end else begin
+      unissued <= unissued + accepted_words - 14'(issue && unissued != '0);
+      outstanding <= outstanding + 10'(issue) - 10'(est_transfer && outstanding != '0);
+      pace_hold <= unissued > 14'(UNISSUED_LIMIT)
+                   || outstanding > 10'(PACE_OUTSTANDING_WORDS)
+                   || (current_ends & cov_pending) != '0
+                   || ((waiting || (match_valid && current_matched)) && !allocate);
+      datapath_idle <= busy == '0 && count == '0 && !waiting && filter_idle && out_idle;
+    end
+  end
+
+  // queue invariants
+  assert property (@(posedge clk) disable iff (reset) !(desc_pop && count == '0));
+  assert property (@(posedge clk) disable iff (reset) !(set_valid && !set_found));
+
+endmodule
