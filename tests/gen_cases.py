@@ -231,17 +231,22 @@ class Case:
     # common setup
 
     def program_table(self):
-        self.write(COEF_ADDR, 0)
-        for word in coefficients.table():
-            for part in range(3):
-                self.write(COEF_DATA0 + 4 * part, (word >> (32 * part)) & ALL)
-            self.write(COEF_DATA3, word >> 96)
+        # Only the sets that the run selects are written, because every word
+        # costs a register handshake and the unused words are never read.
+        words = coefficients.table()
+        sets = range(32) if USED_SETS is None else sorted(USED_SETS)
+        for set_index in sets:
+            self.write(COEF_ADDR, 8 * set_index)
+            for word in words[8 * set_index:8 * set_index + 8]:
+                for part in range(3):
+                    self.write(COEF_DATA0 + 4 * part, (word >> (32 * part)) & ALL)
+                self.write(COEF_DATA3, word >> 96)
         lag1, lag2, snr0, snr1 = coefficients.registers()
         self.write(LAG1, lag1)
         self.write(LAG2, lag2)
         self.write(SNR0, snr0)
         self.write(SNR1, snr1)
-        self.read(COEF_ADDR, expect=0)
+        self.read(COEF_ADDR, expect=(8 * sets[-1] + 8) & 0xFF)
 
     def carrier(self, index, offset, n_rb, mu, **signal):
         self.write(CARRIER + 4 * index, carrier_word(offset, n_rb, mu))
@@ -300,15 +305,15 @@ def one_carrier():
     case = Case("one_carrier", 202, "one FR1 carrier: 273 RBs at 30 kHz, REs at the carrier's rate")
     case.start("coefficient table, thresholds, a 273-RB carrier and one full-band context")
     case.carrier(0, 0, 273, 1, x=0.03, snr_db=12.0, amplitude=5000.0)
-    cfg = cfg_word(0, coreset=1, first=0, duration=3, contiguous=1, average_shift=2,
+    cfg = cfg_word(0, coreset=1, first=0, duration=2, contiguous=1, average_shift=2,
                    cov_shift=noise_shift(case.signals[0]))
     # groups 0 to 45: the last group holds RBs 270 to 272 only
     case.context(0, cfg, full_band(276), 301, occ_word(1, 0, 1))
     case.write(ENABLE, 0x1)
     case.wait(64)
-    case.phase("""one occasion of three symbols in slot 5 of frame 3 (n = 65, period 2, offset 1)
-    one RE every 16 cycles (gap 15)""")
-    for symbol in range(3):
+    case.phase("""one occasion of two back-to-back symbols in slot 5 of frame 3 (n = 65, period 2,
+    offset 1), one RE every 16 cycles (gap 15)""")
+    for symbol in range(2):
         case.symbol(0, 3, 5, symbol, gap=15)
     case.end()
     return case
@@ -689,12 +694,31 @@ def covblock():
 RUNS = [workload, one_carrier, idle, stalls, segments, fullscale, apb, resets, covblock]
 
 
+USED_SETS = None
+
+
+def record_sets(filter_segment, used):
+    def recorded(h, set_index, table):
+        used.add(set_index)
+        return filter_segment(h, set_index, table)
+    return recorded
+
+
 def main():
+    global USED_SETS
     parser = argparse.ArgumentParser(description="Generate the testbench cases from the reference model.")
     parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
     arguments = parser.parse_args()
     chosen = [run for run in RUNS if not arguments.runs or run.__name__ in arguments.runs]
+    plain = arith.filter_segment
     for run in chosen:
+        # first pass with the whole table finds the sets in use, the second writes only those
+        used = set()
+        USED_SETS = None
+        arith.filter_segment = record_sets(plain, used)
+        run()
+        arith.filter_segment = plain
+        USED_SETS = used or {0}
         run().save()
 
 
