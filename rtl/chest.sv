@@ -121,6 +121,7 @@ module chest
   logic                  pbuf_read_half;
   logic [PILOT_BITS-1:0] pbuf_read_index;
   logic [127:0]          pbuf_read_data;
+  logic                  pbuf_read_miss;
 
   // lanes
   lane_pilot_t                lane_pilot;
@@ -286,6 +287,7 @@ module chest
     .read_half(pbuf_read_half),
     .read_index(pbuf_read_index),
     .read_data(pbuf_read_data),
+    .read_miss(pbuf_read_miss),
     .filter_active
   );
 
@@ -306,6 +308,7 @@ module chest
     .pbuf_read_half,
     .pbuf_read_index,
     .pbuf_read_data,
+    .pbuf_read_miss,
     .lane_pilot,
     .lane_item,
     .segment_push,

@@ -1,0 +1,449 @@
+// First pass: pilot autocorrelation and noise sums, then set selection
+//
+// Pilots average one in four cycles, so one set of eight two-product dots
+// serves a pilot in three phases: lag 1 against the previous pilot of the
+// segment, lag 2 against the one before it, then power and the second
+// difference. A pilot that finds the engine idle starts its first phase in
+// the cycle it arrives; the burst at a symbol start waits in a short FIFO.
+// The sums are accumulated per slot, and once pilots_end has been seen and
+// the engine is empty the selection bank turns slots 0, 1 and 2 into sets.
+
+module chest_acorr
+  import chest_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  thresholds_t thresholds,
+  input  logic        fe_active,
+  input  logic        pilot_valid,
+  input  pilot_t      pilot,
+  input  logic        pilots_start,
+  input  logic        pilots_end,
+  output logic        set_valid,
+  output logic [1:0]  set_slot,
+  output logic [4:0]  set_value
+);
+
+  localparam int PRODUCT_BITS = 35;
+  localparam int DEPTH = 4;
+  localparam int FILL_BITS = $clog2(DEPTH) + 1;
+
+  logic unit_clock;
+  logic engine_busy;
+  logic select_busy;
+  logic select_reading;
+  logic clear_pending;
+  logic end_pending;
+  logic clear;
+  logic fifo_empty;
+
+  chest_root_gate u_root_gate (
+    .clk,
+    .reset,
+    .enable_next(fe_active | engine_busy | ~fifo_empty | end_pending | select_busy | clear_pending),
+    .test_enable(scan_en),
+    .gated_clock(unit_clock)
+  );
+
+  // pilot FIFO for the start-of-symbol burst
+  typedef struct packed {
+    logic [127:0] data;
+    logic [1:0]   slot;
+    logic         segment_start;
+  } entry_t;
+
+  entry_t                   incoming;
+  entry_t [DEPTH-1:0]       fifo;
+  logic [FILL_BITS-1:0]     fill;
+  logic [FILL_BITS-1:0]     next_fill;
+  logic                     take;
+  logic                     push;
+  logic                     pop;
+  logic                     direct;
+  entry_t                   head;
+
+  assign incoming.data = pilot.data;
+  assign incoming.slot = pilot.slot;
+  assign incoming.segment_start = pilot.segment_start;
+
+  // The head stays in entry 0, and a pilot that finds the FIFO empty and
+  // the engine free goes straight to phase 0.
+  assign fifo_empty = fill == '0;
+  assign take = ~engine_busy & (pilot_valid | ~fifo_empty);
+  assign pop = take & ~fifo_empty;
+  assign push = pilot_valid & ~(take & fifo_empty);
+  assign head = direct ? incoming : fifo[0];
+
+  assign next_fill = fill + FILL_BITS'(push) - FILL_BITS'(pop);
+
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      fill <= '0;
+      direct <= 1'b1;
+    end else begin
+      fill <= next_fill;
+      direct <= next_fill == '0;
+    end
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_fifo
+    logic   entry_clock;
+    logic   load;
+    entry_t stored;
+
+    assign load = push & ((fill - FILL_BITS'(pop)) == FILL_BITS'(index));
+
+    chest_clock_gate u_entry_gate (
+      .clk(unit_clock),
+      .enable(pop | load | reset),
+      .test_enable(scan_en),
+      .gated_clock(entry_clock)
+    );
+
+    if (index == DEPTH - 1) begin : g_last
+      always_ff @(posedge entry_clock) begin
+        stored <= incoming;
+      end
+    end else begin : g_shift
+      always_ff @(posedge entry_clock) begin
+        stored <= load ? incoming : fifo[index+1];
+      end
+    end
+
+    assign fifo[index] = stored;
+  end
+
+  // phases 1 and 2 of the pilot taken in phase 0
+  logic phase1;
+  logic phase2;
+
+  assign engine_busy = phase1 | phase2;
+
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      phase1 <= 1'b0;
+      phase2 <= 1'b0;
+    end else begin
+      phase1 <= take;
+      phase2 <= phase1;
+    end
+  end
+
+  // Pilot history: current p, last p-1, earlier p-2. At the end of phase 2
+  // the current pilot moves on and the next one, if the FIFO holds it, is
+  // loaded ahead of its phase 0. The second operand follows current, except
+  // that it holds the difference in phase 2.
+  logic [7:0][15:0] current;
+  logic [1:0]       current_slot;
+  logic             current_start;
+  logic [7:0][15:0] second_operand;
+  logic [7:0][15:0] last;
+  logic             last_start;
+  logic [7:0][15:0] earlier;
+  logic [7:0][15:0] difference;
+  logic [7:0][15:0] waiting;
+  logic             current_clock;
+  logic             second_clock;
+  logic             shift_clock;
+
+  // head of the FIFO after this cycle's push
+  assign waiting = fifo_empty ? incoming.data : fifo[0].data;
+
+  chest_clock_gate u_current_gate (
+    .clk(unit_clock),
+    .enable(take | phase2 | reset),
+    .test_enable(scan_en),
+    .gated_clock(current_clock)
+  );
+
+  chest_clock_gate u_second_gate (
+    .clk(unit_clock),
+    .enable(take | phase1 | phase2 | reset),
+    .test_enable(scan_en),
+    .gated_clock(second_clock)
+  );
+
+  chest_clock_gate u_shift_gate (
+    .clk(unit_clock),
+    .enable(phase2 | reset),
+    .test_enable(scan_en),
+    .gated_clock(shift_clock)
+  );
+
+  always_ff @(posedge current_clock) begin
+    if (take) begin
+      current <= head.data;
+      current_slot <= head.slot;
+      current_start <= head.segment_start;
+    end else begin
+      current <= waiting;
+    end
+  end
+
+  always_ff @(posedge second_clock) begin
+    if (take) begin
+      second_operand <= head.data;
+    end else if (phase1) begin
+      second_operand <= difference;
+    end else begin
+      second_operand <= waiting;
+    end
+  end
+
+  always_ff @(posedge shift_clock) begin
+    last <= current;
+    last_start <= current_start;
+    earlier <= last;
+  end
+
+  // second difference for the noise term
+  // e = ((h(i) + h(i+2)) >>> 1 - h(i+1)) >>> 1, which equals (h(i) + h(i+2) - 2 h(i+1)) >>> 2
+  for (genvar component = 0; component < 8; component++) begin : g_difference
+    logic signed [17:0] second;
+    assign second = 18'($signed(earlier[component])) + 18'($signed(current[component])) - (18'($signed(last[component])) <<< 1);
+    assign difference[component] = second[17:2];
+  end
+
+  // Booth digits are loaded for the next phase, so that every phase finds
+  // its multipliers in flops. They load only in phases 0 to 2, so the
+  // source follows from the phase flags: phase 0 loads the pilot before last
+  // for lag 2, phase 1 the current pilot and the difference, phase 2 the
+  // current pilot, which becomes the last one for the next lag 1. Each digit
+  // also carries whether it multiplies the arriving pilot directly (phase 0
+  // with the FIFO empty) or the operand flops, and the sign of Im.
+  logic [3:0][1:0][7:0][4:0] first_digits;
+  logic [3:0][1:0][7:0][4:0] second_digits;
+  logic [7:0][15:0]          recode_lag;
+  logic [7:0][15:0]          recode_second;
+  logic [7:0][7:0][2:0]      first_recoded;
+  logic [7:0][7:0][2:0]      second_recoded;
+  logic                      direct_next;
+  logic                      negate_next;
+  logic                      digits_clock;
+
+  assign recode_lag = engine_busy ? current : earlier;
+  assign recode_second = phase1 ? difference : recode_lag;
+  assign direct_next = ~take & ~phase1 & (next_fill == '0);
+  assign negate_next = ~phase1;
+
+  for (genvar component = 0; component < 8; component++) begin : g_recode
+    chest_acorr_booth #(
+      .WIDTH(16)
+    ) u_first (
+      .value(recode_lag[component]),
+      .digits(first_recoded[component])
+    );
+    chest_acorr_booth #(
+      .WIDTH(16)
+    ) u_second (
+      .value(recode_second[component]),
+      .digits(second_recoded[component])
+    );
+  end
+
+  // {negative, two and one of the operand flops, two and one of the input}
+  function automatic logic [4:0] place(input logic [2:0] digit, input logic direct_source, input logic flip);
+    return {digit[2] ^ flip, digit[1] & ~direct_source, digit[0] & ~direct_source, digit[1] & direct_source, digit[0] & direct_source};
+  endfunction
+
+  chest_clock_gate u_digits_gate (
+    .clk(unit_clock),
+    .enable(take | phase1 | phase2 | reset),
+    .test_enable(scan_en),
+    .gated_clock(digits_clock)
+  );
+
+  // First dots take {I, Q} digits for Re and power, second dots take
+  // {Q, I} digits for Im, with Q' I - I' Q, or {I, Q} of the difference.
+  always_ff @(posedge digits_clock) begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      for (int digit = 0; digit < 8; digit++) begin
+        first_digits[antenna][0][digit] <= place(first_recoded[2*antenna][digit], direct_next, 1'b0);
+        first_digits[antenna][1][digit] <= place(first_recoded[2*antenna+1][digit], direct_next, 1'b0);
+        if (phase1) begin
+          second_digits[antenna][0][digit] <= place(second_recoded[2*antenna][digit], 1'b0, 1'b0);
+          second_digits[antenna][1][digit] <= place(second_recoded[2*antenna+1][digit], 1'b0, 1'b0);
+        end else begin
+          second_digits[antenna][0][digit] <= place(second_recoded[2*antenna+1][digit], direct_next, 1'b0);
+          second_digits[antenna][1][digit] <= place(second_recoded[2*antenna][digit], direct_next, negate_next);
+        end
+      end
+    end
+  end
+
+  // eight dots, three phases
+  logic [1:0][3:0][3:0][PRODUCT_BITS-1:0] reduced;
+  logic [1:0][3:0][3:0][PRODUCT_BITS-1:0] reduced_q;
+  logic [PRODUCT_BITS-1:0]                dot_correction;
+
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_dot
+    logic [PRODUCT_BITS-1:0] first_correction;
+    logic [PRODUCT_BITS-1:0] second_correction;
+
+    chest_acorr_dot #(
+      .WIDTH(PRODUCT_BITS),
+      .OUTPUTS(4),
+      .SOURCES(2)
+    ) u_first (
+      .multiplicand({current[2*antenna+1], incoming.data[32*antenna+16 +: 16], current[2*antenna], incoming.data[32*antenna +: 16]}),
+      .digits(first_digits[antenna]),
+      .negate(2'b00),
+      .reduced(reduced[0][antenna]),
+      .correction(first_correction)
+    );
+
+    chest_acorr_dot #(
+      .WIDTH(PRODUCT_BITS),
+      .OUTPUTS(4),
+      .SOURCES(2)
+    ) u_second (
+      .multiplicand({second_operand[2*antenna+1], incoming.data[32*antenna+16 +: 16], second_operand[2*antenna], incoming.data[32*antenna +: 16]}),
+      .digits(second_digits[antenna]),
+      .negate(2'b00),
+      .reduced(reduced[1][antenna]),
+      .correction(second_correction)
+    );
+
+    if (antenna == 0) begin : g_correction
+      assign dot_correction = first_correction;
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    reduced_q <= reduced;
+  end
+
+  // product tags: quantity 0 lag 1, 1 lag 2, 2 power and noise
+  logic       triple;
+  logic [1:0] product_valid;
+  logic [1:0] product_quantity;
+  logic [1:0] product_slot;
+
+  assign triple = ~current_start & ~last_start;
+
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      product_valid <= '0;
+      product_quantity <= '0;
+      product_slot <= '0;
+    end else begin
+      if (take) begin
+        product_valid <= {2{~head.segment_start}};
+        product_quantity <= 2'd0;
+        product_slot <= head.slot;
+      end else if (phase1) begin
+        product_valid <= {2{triple}};
+        product_quantity <= 2'd1;
+        product_slot <= current_slot;
+      end else if (phase2) begin
+        product_valid <= {triple, 1'b1};
+        product_quantity <= 2'd2;
+        product_slot <= current_slot;
+      end else begin
+        product_valid <= '0;
+      end
+    end
+  end
+
+  // antenna sums and accumulators
+  logic [2:0][SLOTS-1:0][1:0][SUM_BITS-1:0] total;
+
+  chest_acorr_sum #(
+    .WIDTH(PRODUCT_BITS)
+  ) u_sum (
+    .clk(unit_clock),
+    .reset,
+    .scan_en,
+    .clear,
+    .valid(product_valid),
+    .quantity(product_quantity),
+    .slot(product_slot),
+    .reduced(reduced_q),
+    .correction(dot_correction << 2),
+    .total
+  );
+
+  // pilot, pair and triple counts, updated as a pilot is taken
+  logic [SLOTS-1:0][2:0][COUNT_BITS-1:0] counts;
+  logic                                  head_pair;
+  logic                                  head_triple;
+
+  // the pilot taken is the successor of the current one
+  assign head_pair = ~head.segment_start;
+  assign head_triple = ~head.segment_start & ~last_start;
+
+  for (genvar index = 0; index < SLOTS; index++) begin : g_count
+    logic                       update;
+    logic [2:0][COUNT_BITS-1:0] step;
+    assign update = take & (head.slot == 2'(index));
+    assign step[0] = COUNT_BITS'(1);
+    assign step[1] = COUNT_BITS'(head_pair);
+    assign step[2] = COUNT_BITS'(head_triple);
+    always_ff @(posedge unit_clock) begin
+      if (clear) begin
+        counts[index] <= '0;
+      end else if (update) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          counts[index][kind] <= counts[index][kind] + step[kind];
+        end
+      end
+    end
+  end
+
+  // symbol end: the bank starts once the engine has taken every pilot
+  logic start;
+
+  assign start = end_pending & ~engine_busy & fifo_empty;
+
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      end_pending <= 1'b0;
+    end else begin
+      end_pending <= (end_pending | pilots_end) & ~start;
+    end
+  end
+
+  // A clear that arrives while the bank still reads the previous symbol's
+  // sums and counts is held until the reads are done.
+  assign clear = (pilots_start | clear_pending) & ~select_reading & ~end_pending;
+
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= (pilots_start | clear_pending) & (select_reading | end_pending);
+    end
+  end
+
+  // set selection
+  chest_acorr_select u_select (
+    .clk(unit_clock),
+    .reset,
+    .start,
+    .thresholds,
+    .total,
+    .counts,
+    .busy(select_busy),
+    .reading(select_reading),
+    .set_valid,
+    .set_slot,
+    .set_value
+  );
+
+  // The gate opens one cycle after its enable, so every input event needs
+  // fe_active or own work in the cycle before.
+  assert property (@(posedge clk) disable iff (reset)
+    (pilot_valid | pilots_start | pilots_end) |-> $past(fe_active | engine_busy | end_pending | select_busy));
+
+  // The FIFO covers the front end's start-up burst only.
+  assert property (@(posedge clk) disable iff (reset)
+    push |-> (fill < FILL_BITS'(DEPTH)));
+
+  // The next symbol's first pilot must come after the bank has read the
+  // previous sums and the deferred clear has been applied, that is at least
+  // nine cycles after pilots_end when the engine was idle.
+  assert property (@(posedge clk) disable iff (reset)
+    pilot_valid |-> ~clear & ~clear_pending & ~select_reading & ~end_pending);
+
+endmodule

@@ -1,0 +1,68 @@
+// Booth partial-product rows of one signed product
+
+module chest_acorr_rows #(
+  parameter int MULTIPLICAND_BITS = 16,
+  parameter int DIGITS = 8,
+  parameter int SHIFT = 0,
+  parameter int WIDTH = 35,
+  parameter int SOURCES = 1
+) (
+  input  logic [SOURCES-1:0][MULTIPLICAND_BITS-1:0] multiplicand,
+  input  logic [DIGITS-1:0][2*SOURCES:0]            digits,
+  input  logic                                      negate,
+  output logic [DIGITS:0][WIDTH-1:0]                rows,
+  output logic [WIDTH-1:0]                          correction
+);
+
+  localparam int M = MULTIPLICAND_BITS;
+
+  // Each row is kept as {~sign, low bits} so that no sign extension is
+  // needed; the sum of the removed 2^(M + 2j) weights is returned as a
+  // constant for the caller to add once.
+  function automatic logic [WIDTH-1:0] offset();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total + (WIDTH'(1) << (M + 2 * digit + SHIFT));
+    end
+    return -total;
+  endfunction
+
+  assign correction = offset();
+
+  logic [DIGITS-1:0] negative;
+  logic [WIDTH-1:0]  last_negative;
+
+  // A digit is {negative, two and one of each source}; with two sources
+  // the choice of multiplicand rides on the digit, so no wide select is
+  // needed in front of the rows.
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+    logic [M:0]       magnitude;
+    logic [M:0]       row;
+    logic [WIDTH-1:0] placed;
+
+    always_comb begin
+      magnitude = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        magnitude = magnitude
+                  | ({(M+1){digits[digit][2*source]}} & {multiplicand[source][M-1], multiplicand[source]})
+                  | ({(M+1){digits[digit][2*source+1]}} & {multiplicand[source], 1'b0});
+      end
+    end
+
+    assign negative[digit] = digits[digit][2*SOURCES] ^ negate;
+    assign row = magnitude ^ {(M+1){negative[digit]}};
+    assign placed = WIDTH'({~row[M], row[M-1:0]}) << (2 * digit + SHIFT);
+
+    // the +1 of a negated row goes into a free bit of the next row
+    if (digit == 0) begin : g_first
+      assign rows[digit] = placed;
+    end else begin : g_next
+      assign rows[digit] = placed | (WIDTH'(negative[digit-1]) << (2 * (digit - 1) + SHIFT));
+    end
+  end
+
+  assign last_negative = WIDTH'(negative[DIGITS-1]) << (2 * (DIGITS - 1) + SHIFT);
+  assign rows[DIGITS] = last_negative;
+
+endmodule

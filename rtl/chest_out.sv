@@ -1,0 +1,297 @@
+// Output stage: gather, FIFO, sideband and the estimate register
+//
+// Lane results are gathered into RE words of four antennas. A word goes
+// straight to a four-word queue whose head is the estimate register, unless
+// the 64-word FIFO already holds words or the queue is full. The FIFO macros
+// are read ahead whenever the queue has room for the data two cycles later,
+// so the FIFO drains at one word a cycle without waiting for est_ready. The
+// sideband of each word is regenerated from a queue of segment descriptors as
+// the word enters the estimate register.
+
+module chest_out
+  import chest_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+  input  logic                     filter_active,
+  input  lane_result_t [LANES-1:0] lane_result,
+  input  logic                     segment_push,
+  input  segment_t                 segment,
+  input  logic                     issue,
+  output logic                     out_allow,
+  output logic                     out_idle,
+  output logic                     est_valid,
+  input  logic                     est_ready,
+  output logic [127:0]             est_data,
+  output logic [1:0]               est_carrier,
+  output logic [1:0]               est_coreset,
+  output logic [3:0]               est_symbol,
+  output logic [8:0]               est_rb,
+  output logic [3:0]               est_sc,
+  output logic                     est_last,
+  output logic                     residual_valid,
+  output residual_word_t           residual,
+  output logic                     residual_end
+);
+
+  localparam int QUEUE_WORDS = 4;
+  localparam int SEGMENTS = 8;
+
+  // Every issued RE owns a place until it leaves. A group of four REs that
+  // the window unit has started runs on without out_allow, and out_allow is
+  // a cycle old, so the bound leaves room for five more.
+  localparam int OUTSTANDING_LIMIT = FIFO_DEPTH - 8;
+
+  logic gated_clock;
+  logic transfer;
+
+  // Because est_ready arrives late in the cycle, whatever depends on it is
+  // computed both ways and the transfer selects last.
+  assign transfer = est_valid & est_ready;
+
+  // issued REs not yet transferred
+  logic [6:0] outstanding;
+  logic [6:0] outstanding_kept;
+  logic [6:0] outstanding_left;
+
+  assign outstanding_kept = outstanding + 7'(issue);
+  assign outstanding_left = outstanding_kept - 7'd1;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      outstanding <= '0;
+      out_allow <= 1'b0;
+      out_idle <= 1'b1;
+    end else if (transfer) begin
+      outstanding <= outstanding_left;
+      out_allow <= outstanding_left <= 7'(OUTSTANDING_LIMIT);
+      out_idle <= outstanding_left == '0;
+    end else begin
+      outstanding <= outstanding_kept;
+      out_allow <= outstanding_kept <= 7'(OUTSTANDING_LIMIT);
+      out_idle <= outstanding_kept == '0;
+    end
+  end
+
+  chest_root_gate u_root_gate (
+    .clk,
+    .reset,
+    .enable_next(filter_active | outstanding != '0),
+    .test_enable(scan_en),
+    .gated_clock
+  );
+
+  // gather, lane l of step s holding antenna l + LANES s
+  logic [127:0] gather_estimate;
+  logic [127:0] gather_pilot;
+  logic [1:0]   gather_slot;
+  logic         gather_valid;
+  logic         gather_pilot_re;
+  logic         gather_symbol_last;
+  logic         result_done;
+
+  assign result_done = lane_result[0].valid && lane_result[0].step == 2'(STEPS - 1);
+
+  for (genvar step = 0; step < STEPS; step++) begin : g_step
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      localparam int ANTENNA = lane + LANES * step;
+      always_ff @(posedge gated_clock) begin
+        if (lane_result[0].valid && lane_result[0].step == 2'(step)) begin
+          gather_estimate[32 * ANTENNA +: 32] <= lane_result[lane].estimate;
+          gather_pilot[32 * ANTENNA +: 32] <= lane_result[lane].pilot;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    gather_slot <= lane_result[0].slot;
+    gather_pilot_re <= lane_result[0].pilot_re;
+    gather_symbol_last <= lane_result[0].symbol_last;
+    if (reset) begin
+      gather_valid <= 1'b0;
+    end else begin
+      gather_valid <= result_done;
+    end
+  end
+
+  // residual words to the tracker
+  assign residual_valid = gather_valid & gather_pilot_re;
+  assign residual.estimate = gather_estimate;
+  assign residual.pilot = gather_pilot;
+  assign residual.slot = gather_slot;
+  assign residual_end = gather_valid & gather_symbol_last;
+
+  // FIFO macros, bits 63:0 and 127:64
+  logic [5:0]   write_address;
+  logic [5:0]   read_address;
+  logic [6:0]   stored;
+  logic [1:0]   reading;
+  logic         push;
+  logic         read;
+  logic [127:0] fifo_data;
+
+  // estimate register with three skid words behind it
+  logic [2:0][127:0] skid;
+  logic [1:0]        skid_write;
+  logic [1:0]        skid_read;
+  logic [1:0]        skid_count;
+  logic              word_valid;
+  logic [2:0]        queued;
+  logic              landing;
+  logic              direct;
+  logic [127:0]      arriving;
+  logic              arrive;
+
+  assign queued = 3'(word_valid) + 3'(skid_count);
+  assign landing = reading[1];
+  assign direct = gather_valid && stored == '0 && reading == '0 && queued < 3'(QUEUE_WORDS);
+  assign push = gather_valid && !direct;
+  assign read = stored != '0 && queued + 3'(reading[0]) + 3'(reading[1]) < 3'(QUEUE_WORDS);
+  assign arrive = direct | landing;
+  assign arriving = landing ? fifo_data : gather_estimate;
+
+  chest_rf_64x64 u_fifo_low (
+    .clk,
+    .scan_en,
+    .write(push),
+    .write_address,
+    .write_data(gather_estimate[63:0]),
+    .read,
+    .read_address,
+    .read_data(fifo_data[63:0])
+  );
+
+  chest_rf_64x64 u_fifo_high (
+    .clk,
+    .scan_en,
+    .write(push),
+    .write_address,
+    .write_data(gather_estimate[127:64]),
+    .read,
+    .read_address,
+    .read_data(fifo_data[127:64])
+  );
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      write_address <= '0;
+      read_address <= '0;
+      stored <= '0;
+      reading <= '0;
+    end else begin
+      write_address <= write_address + 6'(push);
+      read_address <= read_address + 6'(read);
+      stored <= stored + 7'(push) - 7'(read);
+      reading <= {reading[0], read};
+    end
+  end
+
+  // The estimate register takes the oldest skid word, or else the arriving
+  // one. An arriving word is always written at the skid's tail and counted
+  // only when it does not go straight into the register.
+  logic open;
+  logic enter;
+  logic skid_keep;
+  logic skid_take;
+
+  assign open = transfer || !word_valid;
+  assign enter = open && (skid_count != '0 || arrive);
+  assign skid_keep = arrive && !(open && skid_count == '0);
+  assign skid_take = open && skid_count != '0;
+
+  function automatic logic [1:0] skid_next(logic [1:0] index);
+    return index == 2'd2 ? 2'd0 : index + 2'd1;
+  endfunction
+
+  always_ff @(posedge gated_clock) begin
+    if (arrive) begin
+      skid[skid_write] <= arriving;
+    end
+    if (enter) begin
+      est_data <= skid_count != '0 ? skid[skid_read] : arriving;
+    end
+    if (reset) begin
+      skid_write <= '0;
+      skid_read <= '0;
+      skid_count <= '0;
+      word_valid <= 1'b0;
+    end else begin
+      if (skid_keep) begin
+        skid_write <= skid_next(skid_write);
+      end
+      if (skid_take) begin
+        skid_read <= skid_next(skid_read);
+      end
+      skid_count <= skid_count + 2'(skid_keep) - 2'(skid_take);
+      word_valid <= enter || (word_valid && !transfer);
+    end
+  end
+
+  // segment queue
+  segment_t [SEGMENTS-1:0] segments;
+  logic [2:0]              segment_write;
+  logic [2:0]              segment_read;
+  segment_t                current;
+  logic                    segment_done;
+
+  // position of the next word to enter the estimate register
+  logic       fresh;
+  logic [8:0] position_rb;
+  logic [3:0] position_sc;
+  logic [8:0] rbs_left;
+  logic [8:0] word_rb;
+  logic [8:0] word_left;
+
+  assign current = segments[segment_read];
+  assign word_rb = fresh ? current.first_rb : position_rb;
+  assign word_left = fresh ? current.rbs : rbs_left;
+  assign segment_done = position_sc == 4'd11 && word_left == 9'd1;
+
+  always_ff @(posedge gated_clock) begin
+    if (segment_push) begin
+      segments[segment_write] <= segment;
+    end
+    if (reset) begin
+      segment_write <= '0;
+      segment_read <= '0;
+      fresh <= 1'b1;
+      position_sc <= '0;
+    end else begin
+      segment_write <= segment_write + 3'(segment_push);
+      segment_read <= segment_read + 3'(enter && segment_done);
+      if (enter) begin
+        fresh <= segment_done;
+        position_sc <= position_sc == 4'd11 ? 4'd0 : position_sc + 4'd1;
+      end
+    end
+    if (enter) begin
+      position_rb <= position_sc == 4'd11 ? word_rb + 9'd1 : word_rb;
+      rbs_left <= position_sc == 4'd11 ? word_left - 9'd1 : word_left;
+    end
+  end
+
+  // estimate register sideband
+  always_ff @(posedge gated_clock) begin
+    if (enter) begin
+      est_carrier <= current.carrier;
+      est_coreset <= current.coreset;
+      est_symbol <= current.symbol;
+      est_rb <= word_rb;
+      est_sc <= position_sc;
+      est_last <= current.last && segment_done;
+    end
+  end
+
+  assign est_valid = word_valid & ~reset;
+
+  // no overflow of the FIFO or the word queue
+  always_ff @(posedge gated_clock) begin
+    if (!reset) begin
+      assert (!(push && stored == 7'(FIFO_DEPTH)));
+      assert (!(skid_keep && !skid_take && skid_count == 2'd3));
+    end
+  end
+
+endmodule

@@ -1,0 +1,98 @@
+// Pilot buffer: two halves of four 256x128 macros
+//
+// Pilot j of a symbol lies in macro j mod 4 of its half at address j div 4.
+// The pilot stream writes and the window unit reads, each macro enabled only
+// when it is accessed. A read that meets a write on the same macro is not
+// performed, because the write cannot wait, and it is flagged with its data
+// two cycles later so that the window unit repeats it.
+
+module chest_pbuf
+  import chest_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+  input  logic                  filter_active,
+  input  logic                  write,
+  input  logic                  write_half,
+  input  logic [PILOT_BITS-1:0] write_index,
+  input  logic [127:0]          write_data,
+  input  logic                  read,
+  input  logic                  read_half,
+  input  logic [PILOT_BITS-1:0] read_index,
+  output logic [127:0]          read_data,
+  output logic                  read_miss
+);
+
+  localparam int MACROS = 8;
+
+  logic gated_clock;
+
+  logic [2:0]                write_macro;
+  logic [2:0]                read_macro;
+  logic                      miss;
+  logic [MACROS-1:0]         read_hits;
+  logic [1:0][MACROS-1:0]    select;
+  logic [1:0]                missed;
+  logic [MACROS-1:0][127:0]  macro_data;
+
+  chest_root_gate u_root_gate (
+    .clk,
+    .reset,
+    .enable_next(filter_active),
+    .test_enable(scan_en),
+    .gated_clock
+  );
+
+  assign write_macro = {write_half, write_index[1:0]};
+  assign read_macro = {read_half, read_index[1:0]};
+  assign miss = read && write && read_macro == write_macro;
+
+  for (genvar index = 0; index < MACROS; index++) begin : g_macro
+    logic write_hit;
+    logic read_hit;
+
+    assign write_hit = write && write_macro == index;
+    assign read_hit = read && read_macro == index;
+    assign read_hits[index] = read_hit;
+
+    chest_ram_256x128 u_ram (
+      .clk,
+      .scan_en,
+      .enable(write_hit | read_hit),
+      .write(write_hit),
+      .address(write_hit ? write_index[PILOT_BITS-1:2] : read_index[PILOT_BITS-1:2]),
+      .write_data,
+      .read_data(macro_data[index])
+    );
+  end
+
+  // macro of each read, one bit a macro, until its data is out
+  always_ff @(posedge gated_clock) begin
+    select[0] <= read_hits;
+    select[1] <= select[0];
+    if (reset) begin
+      missed <= '0;
+    end else begin
+      missed[0] <= miss;
+      missed[1] <= missed[0];
+    end
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int index = 0; index < MACROS; index++) begin
+      read_data |= select[1][index] ? macro_data[index] : '0;
+    end
+  end
+
+  assign read_miss = missed[1];
+
+  // the window unit reads only pilots that the stream has already written
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(miss && read_index == write_index));
+    end
+  end
+
+endmodule

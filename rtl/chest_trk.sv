@@ -1,0 +1,270 @@
+// Tracker: noise covariance from the pilot residuals, averaged over occasions
+//
+// Each residual's outer products are added into the sums of its slot in the
+// set of the symbol being filtered. When the symbol's residuals end, the
+// other set takes the next symbol and the write-back adds the finished set
+// into the contexts' running sums in the state macro. After an occasion's
+// last symbol the matrix is divided out, averaged and left pending for the
+// covariance output.
+
+module chest_trk
+  import chest_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+  input  context_cfg_t [CONTEXTS-1:0]   context_cfg,
+  input  logic                          filter_start,
+  input  trk_slot_t [SLOTS-1:0]         filter_slots,
+  input  logic                          residual_valid,
+  input  residual_word_t                residual,
+  input  logic                          residual_end,
+  input  logic [CONTEXTS-1:0]           armed_from_idle,
+  output logic [CONTEXTS-1:0]           occasion_done,
+  output logic [CONTEXTS-1:0]           cov_pending,
+  output logic                          trk_idle,
+  output logic                          cov_valid,
+  input  logic                          cov_ready,
+  output logic [63:0]                   cov_data,
+  output logic [1:0]                    cov_carrier,
+  output logic [1:0]                    cov_coreset,
+  output logic [1:0]                    cov_beat,
+  output logic                          cov_last
+);
+
+  logic busy;
+  logic enable_next;
+  logic unit_clock;
+
+  assign enable_next = busy | filter_start;
+
+  chest_root_gate u_root_gate (
+    .clk,
+    .reset,
+    .enable_next,
+    .test_enable(scan_en),
+    .gated_clock(unit_clock)
+  );
+
+  // Pulses that can arrive while the unit clock is off are caught on the
+  // ungated clock: the slots of a starting symbol, held until the unit takes
+  // them, and the first-occasion flags. The awake flop mirrors the root
+  // gate's enable, so the hold clears at the edge that takes the slots.
+  logic                  awake;
+  logic                  start_held;
+  trk_slot_t [SLOTS-1:0] start_slots;
+  logic [CONTEXTS-1:0]   first;
+  logic [CONTEXTS-1:0]   first_clear;
+
+  always_ff @(posedge clk) begin
+    awake <= enable_next | reset;
+    if (reset) begin
+      start_held <= 1'b0;
+      first <= '0;
+    end else begin
+      start_held <= filter_start | (start_held & ~awake);
+      first <= (first | armed_from_idle) & ~first_clear;
+    end
+    if (filter_start) begin
+      start_slots <= filter_slots;
+    end
+  end
+
+  // symbols started and not yet ended, three deep, oldest first
+  trk_slot_t [2:0][SLOTS-1:0] symbol_slots;
+  logic [1:0]                 symbol_count;
+  logic                       take;
+  logic                       fill_set;
+  logic                       symbol_end;
+  logic [1:0]                 free_index;
+
+  assign take = start_held;
+  assign symbol_end = residual_end & (symbol_count != 2'd0);
+  assign free_index = symbol_count - 2'(symbol_end);
+
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      symbol_count <= '0;
+      fill_set <= 1'b0;
+    end else begin
+      symbol_count <= symbol_count + 2'(take) - 2'(symbol_end);
+      if (symbol_end) begin
+        fill_set <= ~fill_set;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (symbol_end) begin
+      symbol_slots[1:0] <= symbol_slots[2:1];
+    end
+    if (take) begin
+      symbol_slots[free_index] <= start_slots;
+    end
+  end
+
+  // residual products
+  logic            value_valid;
+  logic [1:0]      value_beat;
+  logic [1:0]      value_slot;
+  logic            value_set;
+  logic [3:0][33:0] value;
+
+  chest_trk_products u_products (
+    .clk(unit_clock),
+    .reset,
+    .residual_valid,
+    .residual,
+    .fill_set,
+    .value_valid,
+    .value_beat,
+    .value_slot,
+    .value_set,
+    .value
+  );
+
+  // residuals of each set still on their way into the sums
+  logic [6:0] flight_valid;
+  logic [6:0] flight_set;
+
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      flight_valid <= '0;
+      flight_set <= '0;
+    end else begin
+      flight_valid <= {flight_valid[5:0], residual_valid};
+      flight_set <= {flight_set[5:0], fill_set};
+    end
+  end
+
+  // per-symbol sums
+  logic         write_valid;
+  logic         write_set;
+  logic [1:0]   write_slot;
+  logic         sum_set;
+  logic [1:0]   sum_slot;
+  logic [1:0]   sum_word;
+  logic [255:0] sum_data;
+  logic [1:0]   set_busy;
+
+  chest_trk_accum u_accum (
+    .clk(unit_clock),
+    .reset,
+    .scan_en,
+    .value_valid,
+    .value_beat,
+    .value_slot,
+    .value_set,
+    .value,
+    .clear(slot_clear),
+    .clear_set(sum_set),
+    .clear_slot(sum_slot),
+    .read_set(sum_set),
+    .read_slot(sum_slot),
+    .read_word(sum_word),
+    .read_data(sum_data),
+    .write_valid,
+    .write_set,
+    .write_slot
+  );
+
+  // a residual's last write lands seven cycles after it arrived
+  assign set_busy[0] = (residual_valid & ~fill_set) | (|(flight_valid & ~flight_set));
+  assign set_busy[1] = (residual_valid & fill_set) | (|(flight_valid & flight_set));
+
+  // state macro
+  logic                 complete;
+  logic [3:0]           complete_context;
+  logic                 order_hold;
+  logic                 read_request;
+  logic [3:0]           read_context;
+  logic                 read_grant;
+  logic                 read_return;
+  logic [255:0]         ram_data;
+  logic                 slot_clear;
+  logic [SLOTS-1:0]     slot_pending;
+  logic                 pending_set;
+  logic                 state_busy;
+
+  chest_trk_state u_state (
+    .clk(unit_clock),
+    .ram_clock(clk),
+    .reset,
+    .scan_en,
+    .context_cfg,
+    .job_push(symbol_end),
+    .job_set(fill_set),
+    .job_slots(symbol_slots[0]),
+    .set_busy,
+    .sum_set,
+    .sum_slot,
+    .sum_word,
+    .sum_data,
+    .first,
+    .complete,
+    .complete_context,
+    .output_request(read_request),
+    .output_context(read_context),
+    .output_grant(read_grant),
+    .output_return(read_return),
+    .ram_data,
+    .order_hold,
+    .slot_clear,
+    .slot_pending,
+    .pending_set,
+    .busy(state_busy)
+  );
+
+  // occasion completion
+  always_ff @(posedge unit_clock) begin
+    if (reset) begin
+      occasion_done <= '0;
+    end else begin
+      for (int index = 0; index < CONTEXTS; index++) begin
+        occasion_done[index] <= complete & (complete_context == 4'(index));
+      end
+    end
+  end
+
+  assign first_clear = occasion_done;
+
+  // covariance output
+  logic output_busy;
+
+  chest_trk_output u_output (
+    .clk(unit_clock),
+    .reset,
+    .context_cfg,
+    .complete,
+    .complete_context,
+    .order_hold,
+    .read_request,
+    .read_context,
+    .read_grant,
+    .read_return,
+    .read_data(ram_data),
+    .pending(cov_pending),
+    .busy(output_busy),
+    .cov_valid,
+    .cov_ready,
+    .cov_data,
+    .cov_carrier,
+    .cov_coreset,
+    .cov_beat,
+    .cov_last
+  );
+
+  assign busy = start_held | (symbol_count != 2'd0) | (|flight_valid) | state_busy | output_busy | (|occasion_done);
+  assign trk_idle = ~busy;
+
+  // residual_end closes the symbol whose residuals came before it
+  assert property (@(posedge clk) disable iff (reset) ~(residual_valid & residual_end));
+
+  // A symbol must not reach a slot of a set whose write-back has not left
+  // that slot yet.
+  assert property (@(posedge clk) disable iff (reset)
+    (value_valid & (value_set == pending_set)) |-> ~slot_pending[value_slot]);
+
+  assert property (@(posedge clk) disable iff (reset) take |-> (symbol_count != 2'd3) | symbol_end);
+
+endmodule

@@ -1,0 +1,121 @@
+// Sequential divider and average update of one covariance value
+//
+// C = sat16(sign(S) floor(|S| / (n 2^cs))) takes one quotient bit a cycle:
+// a first compare against the divisor times 2^16 catches every quotient
+// that saturates, then sixteen restoring steps. Two more cycles saturate
+// and form A = C, or A + ((C - A) >>> w).
+
+module chest_trk_divider (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        start,
+  input  logic [43:0] sum,
+  input  logic [11:0] count,
+  input  logic [3:0]  cov_shift,
+  input  logic [15:0] average,
+  input  logic [3:0]  average_shift,
+  input  logic        first,
+  output logic        busy,
+  output logic        done,
+  output logic [15:0] result
+);
+
+  localparam int STEPS = 17;
+
+  logic [4:0]  step;
+  logic        dividing;
+  logic        saturating;
+  logic        averaging;
+  logic [43:0] remainder;
+  logic [43:0] divisor;
+  logic [15:0] quotient;
+  logic        negative;
+  logic        overflow;
+  logic        empty;
+  logic [15:0] old_average;
+  logic [3:0]  weight;
+  logic        replace;
+  logic [15:0] covariance;
+
+  // 45-bit compare and subtract
+  logic [44:0] difference;
+  logic        fits;
+
+  assign difference = {1'b0, remainder} - {1'b0, divisor};
+  assign fits = ~difference[44];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dividing <= 1'b0;
+      saturating <= 1'b0;
+      averaging <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= averaging;
+      averaging <= saturating;
+      saturating <= dividing & (step == 5'd0 | overflow);
+      if (start) begin
+        dividing <= 1'b1;
+      end else if (step == 5'd0 | overflow) begin
+        dividing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      remainder <= sum[43] ? 44'd0 - sum : sum;
+      divisor <= 44'(count) << (5'd16 + 5'(cov_shift));
+      quotient <= '0;
+      negative <= sum[43];
+      overflow <= 1'b0;
+      empty <= count == '0;
+      step <= 5'(STEPS - 1);
+      old_average <= average;
+      weight <= average_shift;
+      replace <= first;
+    end else if (dividing & ~overflow) begin
+      if (step == 5'(STEPS - 1)) begin
+        overflow <= fits;
+      end else begin
+        quotient <= {quotient[14:0], fits};
+        if (fits) begin
+          remainder <= difference[43:0];
+        end
+      end
+      divisor <= divisor >> 1;
+      step <= step - 5'd1;
+    end
+  end
+
+  // saturate to 16 bits, with -32768 reachable for negative sums
+  always_ff @(posedge clk) begin
+    if (saturating) begin
+      if (empty) begin
+        covariance <= '0;
+      end else if (negative) begin
+        covariance <= (overflow | (quotient > 16'd32768)) ? 16'h8000 : 16'd0 - quotient;
+      end else begin
+        covariance <= (overflow | (quotient > 16'd32767)) ? 16'h7fff : quotient;
+      end
+    end
+  end
+
+  // average over occasions
+  logic signed [16:0] change;
+  logic signed [16:0] step_change;
+  logic signed [16:0] updated;
+
+  assign change = 17'($signed(covariance)) - 17'($signed(old_average));
+  assign step_change = change >>> weight;
+  assign updated = 17'($signed(old_average)) + step_change;
+
+  always_ff @(posedge clk) begin
+    if (averaging) begin
+      result <= replace ? covariance : updated[15:0];
+    end
+  end
+
+  assign busy = dividing | saturating | averaging | done;
+
+endmodule

@@ -1,0 +1,134 @@
+// Covariance output: pending flags, context sideband and the four beats
+
+module chest_trk_output
+  import chest_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  context_cfg_t [CONTEXTS-1:0]   context_cfg,
+  input  logic                          complete,
+  input  logic [3:0]                    complete_context,
+  input  logic                          order_hold,
+  output logic                          read_request,
+  output logic [3:0]                    read_context,
+  input  logic                          read_grant,
+  input  logic                          read_return,
+  input  logic [255:0]                  read_data,
+  output logic [CONTEXTS-1:0]           pending,
+  output logic                          busy,
+  output logic                          cov_valid,
+  input  logic                          cov_ready,
+  output logic [63:0]                   cov_data,
+  output logic [1:0]                    cov_carrier,
+  output logic [1:0]                    cov_coreset,
+  output logic [1:0]                    cov_beat,
+  output logic                          cov_last
+);
+
+  // sideband latched when the matrix is complete, because the context may
+  // be configured anew once it is idle
+  logic [CONTEXTS-1:0][3:0] sideband;
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      sideband[complete_context] <= {context_cfg[complete_context].carrier, context_cfg[complete_context].coreset};
+    end
+  end
+
+  // lowest pending context
+  logic [3:0] next_context;
+
+  always_comb begin
+    next_context = '0;
+    for (int index = CONTEXTS - 1; index >= 0; index--) begin
+      if (pending[index]) begin
+        next_context = 4'(index);
+      end
+    end
+  end
+
+  typedef enum logic [1:0] {
+    OUTPUT_IDLE,
+    OUTPUT_READ,
+    OUTPUT_WAIT,
+    OUTPUT_SEND
+  } output_state_t;
+
+  output_state_t state;
+  logic          sent;
+  logic          valid;
+  logic [191:0]  later_beats;
+
+  assign read_request = state == OUTPUT_READ;
+  assign sent = valid & cov_ready & (cov_beat == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= OUTPUT_IDLE;
+      valid <= 1'b0;
+      cov_beat <= '0;
+    end else begin
+      case (state)
+        OUTPUT_IDLE: begin
+          if ((|pending) & ~order_hold) begin
+            state <= OUTPUT_READ;
+            read_context <= next_context;
+          end
+        end
+        OUTPUT_READ: begin
+          if (read_grant) begin
+            state <= OUTPUT_WAIT;
+          end
+        end
+        OUTPUT_WAIT: begin
+          if (read_return) begin
+            state <= OUTPUT_SEND;
+            valid <= 1'b1;
+            cov_beat <= 2'd0;
+          end
+        end
+        OUTPUT_SEND: begin
+          if (valid & cov_ready) begin
+            cov_beat <= cov_beat + 2'd1;
+            if (cov_beat == 2'd3) begin
+              valid <= 1'b0;
+              state <= OUTPUT_IDLE;
+            end
+          end
+        end
+        default: state <= OUTPUT_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == OUTPUT_WAIT) & read_return) begin
+      cov_data <= read_data[63:0];
+      later_beats <= read_data[255:64];
+      {cov_carrier, cov_coreset} <= sideband[read_context];
+    end else if (valid & cov_ready) begin
+      cov_data <= later_beats[63:0];
+      later_beats <= {64'd0, later_beats[191:64]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= '0;
+    end else begin
+      for (int index = 0; index < CONTEXTS; index++) begin
+        if (complete & (complete_context == 4'(index))) begin
+          pending[index] <= 1'b1;
+        end else if (sent & (read_context == 4'(index))) begin
+          pending[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // no transfer while the clk domain is in reset
+  assign cov_valid = valid & ~reset;
+  assign cov_last = cov_beat == 2'd3;
+  assign busy = (state != OUTPUT_IDLE) | (|pending);
+
+endmodule
