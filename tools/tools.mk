@@ -1,0 +1,18 @@
+# Commands of the four tools, for the flow's make include
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# synthesis: tools/synth.tcl takes its inputs from SYNTH_* variables of the environment
+SYNTH_RUN = $(GATESYN) $(TOOLS_DIR)/synth.tcl
+
+# layout: one Tcl script a run, with a fixed thread count
+PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation and equivalence
+SIM_RUN = $(POPPY)
+EQUIV_RUN = $(EQCHECK)
