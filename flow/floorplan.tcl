@@ -1,0 +1,80 @@
+# CHEST floorplan
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+set out $::env(FLOW_STAGE_OUT)
+file mkdir $out
+set_thread_count $::env(THREADS)
+
+# technology, cells and macros
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+}
+read_flow_liberty
+
+# netlist and constraints
+read_verilog $::env(NETLIST)
+link_design chest
+read_sdc $::env(SDC)
+source $flow_dir/rc.tcl
+
+# outline from the synthesized area
+# The core holds standard cells and macros at the starting utilization, at 3:2.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set standard_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set standard_area [expr {$standard_area + $area}]
+    }
+}
+set site_width 0.054
+set row_height 0.27
+set core_area [expr {($standard_area + $macro_area) / $core_utilization}]
+set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: standard cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.4f" \
+    $standard_area $macro_area $core_width $core_height \
+    [expr {($standard_area + $macro_area) / ($core_width * $core_height)}]]
+
+set row_width [expr {$column_pairs * (2 * $column_width + $column_channel)}]
+if {$row_width > $core_width - 2 * $macro_halo_x} {
+    error "floorplan: the south macro row ($row_width um) does not fit the core width ($core_width um)"
+}
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# pins first, so that the middle-band macros can stand under their interfaces
+source $flow_dir/pins.tcl
+source $flow_dir/macros.tcl
+
+# scan flops
+source $flow_dir/scan_swap.tcl
+
+# taps and power
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo_x \
+    -halo_width_y $macro_halo_y
+source $flow_dir/pdn.tcl
+
+write_db $out/chest.odb
+write_def $out/chest.def
+report_design_area

@@ -1,0 +1,126 @@
+# CHEST macro placement, found by master and instance path
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
+}
+
+proc expect_count {insts count what} {
+    if {[llength $insts] != $count} {
+        error "macros.tcl: expected $count $what, found [llength $insts]"
+    }
+}
+
+proc path_matches {inst pattern what} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match $pattern $name]} {
+        error "macros.tcl: $what [$inst getName] does not lie under $pattern"
+    }
+}
+
+proc place_fixed {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# Mean x of the placed pins whose port names start with a prefix.
+proc pins_center {prefix} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set total 0.0
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string first $prefix [$bterm getName]] == 0} {
+            set box [$bterm getBBox]
+            set total [expr {$total + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "macros.tcl: no placed pin starts with $prefix"
+    }
+    return [expr {$total / $count}]
+}
+
+set pilots [macros_of fakeram_256x128]
+set coefficients [macros_of fakeram_256x64]
+set state [macros_of fakeram7_64x256]
+set fifo [macros_of fakeregfile_64x64]
+expect_count $pilots 8 "pilot buffer macros (fakeram_256x128)"
+expect_count $coefficients 8 "coefficient macros (fakeram_256x64)"
+expect_count $state 1 "state macro (fakeram7_64x256)"
+expect_count $fifo 2 "FIFO macros (fakeregfile_64x64)"
+foreach inst $pilots {
+    path_matches $inst "u_pbuf*" "pilot macro"
+}
+path_matches [lindex $state 0] "u_trk*" "state macro"
+foreach inst $fifo {
+    path_matches $inst "u_out*" "FIFO macro"
+}
+
+# coefficient stacks by lane, two macros each
+set stacks {}
+foreach lane {0 1 2 3} {
+    set stack {}
+    foreach inst $coefficients {
+        if {[regexp "^\[gu\]_lane\\\[$lane\\\]\\." [string map {\\ {}} [$inst getName]]]} {
+            lappend stack $inst
+        }
+    }
+    expect_count $stack 2 "coefficient macros of lane $lane"
+    lappend stacks $stack
+}
+
+# south row, west to east: lane 0 and 1 stacks, the eight pilot macros, lane 2 and 3 stacks
+# The fakeram pins lie on the west edge of the macro. Columns face each other in
+# pairs, the west one mirrored, so that both pin fields open onto one channel,
+# and the pairs abut back to back.
+set columns [concat [lrange $stacks 0 1] [lmap inst $pilots {list $inst}] [lrange $stacks 2 3]]
+set pair_width [expr {2 * $column_width + $column_channel}]
+set row_x [expr {$core_x0 + (($core_x1 - $core_x0) - $column_pairs * $pair_width) / 2}]
+set column 0
+foreach stack $columns {
+    set pair [expr {$column / 2}]
+    if {$column % 2 == 0} {
+        set x [expr {$row_x + $pair * $pair_width}]
+        set orientation MY
+    } else {
+        set x [expr {$row_x + $pair * $pair_width + $column_width + $column_channel}]
+        set orientation R0
+    }
+    set y $core_y0
+    foreach inst $stack {
+        place_fixed $inst $x $y $orientation
+        set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu}]
+    }
+    incr column
+}
+
+# middle band, against the north band
+set band_top [expr {$core_y1 - $north_band}]
+
+# state macro at the west, under the covariance pins, pins facing east
+set inst [lindex $state 0]
+set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+set x [expr {max($core_x0 + $state_macro_margin, [pins_center cov_] - $width / 2)}]
+place_fixed $inst $x [expr {$band_top - $height}] MY
+
+# FIFO macros as a facing pair under the estimate pins
+set width [expr {double([[[lindex $fifo 0] getMaster] getWidth]) / $dbu}]
+set height [expr {double([[[lindex $fifo 0] getMaster] getHeight]) / $dbu}]
+set x [expr {[pins_center est_] - $width - $fifo_channel / 2}]
+place_fixed [lindex $fifo 0] $x [expr {$band_top - $height}] MY
+place_fixed [lindex $fifo 1] [expr {$x + $width + $fifo_channel}] [expr {$band_top - $height}] R0
+
+# keep-outs: the channels take pin access and hold buffers only
+for {set pair 0} {$pair < $column_pairs} {incr pair} {
+    set x [expr {$row_x + $pair * $pair_width + $column_width}]
+    create_blockage -region [list $x $core_y0 [expr {$x + $column_channel}] [expr {$core_y0 + $column_height}]] -soft
+}
+set x [expr {[pins_center est_] - $fifo_channel / 2}]
+create_blockage -region [list $x [expr {$band_top - $height}] [expr {$x + $fifo_channel}] $band_top] -soft

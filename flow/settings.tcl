@@ -1,0 +1,47 @@
+# CHEST layout settings (um), also read by scripts/check_floorplan.py
+
+# The checker parses plain "set name value" lines only.
+
+# floorplan
+set core_utilization 0.63
+set utilization_tolerance 0.01
+set core_aspect 1.5
+set core_margin 2.16
+set site asap7sc7p5t
+
+# macro columns on the south edge
+set column_width 16.72
+set column_height 84.0
+set column_channel 8.0
+set column_pairs 6
+
+# middle and north bands
+set north_band 30.0
+set state_macro_margin 10.8
+set fifo_channel 8.0
+
+# macro keep-outs
+set macro_halo_x 1.08
+set macro_halo_y 2.16
+
+# pins
+set north_pin_layer M5
+set west_pin_layer M4
+
+# routing
+set signal_bottom_layer M2
+set signal_top_layer M7
+set clock_bottom_layer M4
+
+# power grid
+set bump_pitch 50.0
+set bump_pad 25.0
+
+# taps and placement
+set tap_distance 25
+set place_density 0.70
+
+# scan
+set scan_chains 16
+set scan_chains_clk 14
+set scan_chains_pclk 2
