@@ -1,0 +1,48 @@
+Runs
+====
+
+One row a run that decided something. Figures come from the run's own reports; a dash means the stage was not reached. WNS and TNS are setup slack at the slow corner, hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1, LANES = 4
+     - cf7bc42
+     - synthesis, stopped by the cell limit (156,978 cells)
+     - -606 (ideal clocks, before repair)
+     - -462
+     - -
+     - -
+     - -
+     - 43,165
+     - `synthesis-trial <synthesis-trial.rst>`_
+   * - synth-1, LANES = 2
+     - cf7bc42
+     - synthesis, stopped by the cell limit (134,876 cells)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 36,615
+     - `synthesis-trial <synthesis-trial.rst>`_
+   * - synth-1, LANES = 1
+     - cf7bc42
+     - synthesis, stopped by the cell limit (112,641 cells)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,630
+     - `synthesis-trial <synthesis-trial.rst>`_
