@@ -46,3 +46,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - -
      - 20,630
      - `synthesis-trial <synthesis-trial.rst>`_
+   * - place-trial, LANES = 4, cell limit lifted for this trial only
+     - between cf7bc42 and 1ba287c
+     - global and detailed placement
+     - -138.9
+     - -7.1
+     - -
+     - -
+     - -
+     - 47,291 (cells after placement)
+     - `trial-placement <trial-placement.rst>`_
