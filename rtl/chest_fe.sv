@@ -191,7 +191,7 @@ module chest_fe
   end
 
   // only the RB 0 pilot can arrive before the match
-  assert property (@(posedge clk) disable iff (reset) !(push && !known && in_rb != '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !known && in_rb != '0));
 
   logic [127:0]          head_data;
   logic [PILOT_BITS-1:0] head_index;

@@ -116,7 +116,7 @@ module chest_fe_queue
   assign head_segment = tag[0].segment;
   assign head_last = tag[0].last;
 
-  assert property (@(posedge clk) disable iff (reset) !(push && write_index == 3'(DEPTH)));
-  assert property (@(posedge clk) disable iff (reset) !(pop && count == '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && write_index == 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && count == '0));
 
 endmodule

@@ -40,37 +40,47 @@ module chest_out
 
   // Every issued RE owns a place until it leaves. A group of four REs that
   // the window unit has started runs on without out_allow, and out_allow is
-  // a cycle old, so the bound leaves room for five more.
+  // a cycle old, so the bound leaves room for five more. With segments of at
+  // least 12 REs it also keeps the segment queue within its eight entries.
   localparam int OUTSTANDING_LIMIT = FIFO_DEPTH - 8;
 
   logic gated_clock;
   logic transfer;
+  logic word_valid;
 
   // Because est_ready arrives late in the cycle, whatever depends on it is
-  // computed both ways and the transfer selects last.
-  assign transfer = est_valid & est_ready;
+  // computed both ways and the transfer selects last. The reset is left out
+  // of it, since every register that counts is reset anyway.
+  assign transfer = word_valid & est_ready;
 
-  // issued REs not yet transferred
+  // issued REs not yet transferred, with the bounds compared ahead of issue
   logic [6:0] outstanding;
-  logic [6:0] outstanding_kept;
-  logic [6:0] outstanding_left;
+  logic [6:0] outstanding_up;
+  logic [6:0] outstanding_down;
+  logic       grows;
+  logic       shrinks;
 
-  assign outstanding_kept = outstanding + 7'(issue);
-  assign outstanding_left = outstanding_kept - 7'd1;
+  assign outstanding_up = outstanding + 7'd1;
+  assign outstanding_down = outstanding - 7'd1;
+  assign grows = issue && !transfer;
+  assign shrinks = transfer && !issue;
 
   always_ff @(posedge gated_clock) begin
     if (reset) begin
       outstanding <= '0;
       out_allow <= 1'b0;
       out_idle <= 1'b1;
-    end else if (transfer) begin
-      outstanding <= outstanding_left;
-      out_allow <= outstanding_left <= 7'(OUTSTANDING_LIMIT);
-      out_idle <= outstanding_left == '0;
+    end else if (grows) begin
+      outstanding <= outstanding_up;
+      out_allow <= outstanding < 7'(OUTSTANDING_LIMIT);
+      out_idle <= 1'b0;
+    end else if (shrinks) begin
+      outstanding <= outstanding_down;
+      out_allow <= outstanding <= 7'(OUTSTANDING_LIMIT + 1);
+      out_idle <= outstanding == 7'd1;
     end else begin
-      outstanding <= outstanding_kept;
-      out_allow <= outstanding_kept <= 7'(OUTSTANDING_LIMIT);
-      out_idle <= outstanding_kept == '0;
+      out_allow <= outstanding <= 7'(OUTSTANDING_LIMIT);
+      out_idle <= outstanding == '0;
     end
   end
 
@@ -137,7 +147,6 @@ module chest_out
   logic [1:0]        skid_write;
   logic [1:0]        skid_read;
   logic [1:0]        skid_count;
-  logic              word_valid;
   logic [2:0]        queued;
   logic              landing;
   logic              direct;
@@ -224,8 +233,12 @@ module chest_out
       if (skid_take) begin
         skid_read <= skid_next(skid_read);
       end
-      skid_count <= skid_count + 2'(skid_keep) - 2'(skid_take);
-      word_valid <= enter || (word_valid && !transfer);
+      if (open) begin
+        skid_count <= skid_count == '0 ? '0 : skid_count - 2'(!arrive);
+      end else begin
+        skid_count <= skid_count + 2'(arrive);
+      end
+      word_valid <= open ? skid_count != '0 || arrive : 1'b1;
     end
   end
 

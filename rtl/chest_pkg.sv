@@ -16,7 +16,7 @@ package chest_pkg;
 
   // pacing bounds, in lane cycles and estimate words
   localparam int PACE_UNISSUED_CYCLES = 12;
-  localparam int PACE_OUTSTANDING_WORDS = 20;
+  localparam int PACE_AHEAD_WORDS = 23;
 
   // register handshake
   typedef struct packed {

@@ -55,6 +55,7 @@ module chest_seq
   gold_start_t [CARRIERS-1:0] gold;
   logic [CONTEXTS-1:0] rows_request;
   logic                rows_busy;
+  logic [CONTEXTS-1:0] matrix_due;
 
   // registers
   chest_seq_regs u_regs (
@@ -146,6 +147,7 @@ module chest_seq
     .offset_mod5,
     .occasion_ok,
     .busy,
+    .matrix_due,
     .armed_from_idle,
     .refused_set,
     .hold(match_hold),
@@ -176,6 +178,7 @@ module chest_seq
     .issue,
     .est_transfer,
     .cov_pending,
+    .matrix_due,
     .busy,
     .filter_idle,
     .out_idle,

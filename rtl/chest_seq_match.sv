@@ -5,7 +5,9 @@
 // number, then coverage per context, then the refusals in context order, and
 // last the slots in RB order. The result is held as the current symbol until
 // the next symbol_start, and drives the front end's match and the descriptor
-// of the symbol.
+// of the symbol. Once the last symbol of an occasion has been matched, an
+// enabled context may start its next occasion before the tracker has computed
+// the previous matrix; pacing then holds the new occasion's last RE.
 
 module chest_seq_match
   import chest_pkg::*;
@@ -30,6 +32,7 @@ module chest_seq_match
   input  logic [CONTEXTS-1:0][2:0]              offset_mod5,
   input  logic [CONTEXTS-1:0]                   occasion_ok,
   output logic [CONTEXTS-1:0]                   busy,
+  output logic [CONTEXTS-1:0]                   matrix_due,
   output logic [CONTEXTS-1:0]                   armed_from_idle,
   output logic [CONTEXTS-1:0]                   refused_set,
   output logic                                  hold,
@@ -134,7 +137,7 @@ module chest_seq_match
 
   // a running context sits in the symbol ahead of every context that starts there
   always_comb begin
-    start = covers & at_first & busy & ~running;
+    start = covers & at_first & ~in_occasion & ((running & enable) | (~running & busy));
     continuing = covers & ~at_first & in_occasion;
     for (int index = 0; index < CONTEXTS; index++) begin
       eligible[index] = start[index] && (continuing & overlap[index]) == '0;
@@ -396,6 +399,7 @@ module chest_seq_match
       busy <= '0;
       running <= '0;
       in_occasion <= '0;
+      matrix_due <= '0;
       armed_from_idle <= '0;
     end else begin
       armed_from_idle <= '0;
@@ -403,12 +407,15 @@ module chest_seq_match
         if (stage4 && accept4[index]) begin
           running[index] <= 1'b1;
           in_occasion[index] <= !last4[index];
+          matrix_due[index] <= running[index] && !occasion_done[index];
         end else begin
           if (stage4 && select4[index] && last4[index]) begin
             in_occasion[index] <= 1'b0;
           end
           if (running[index]) begin
-            if (occasion_done[index]) begin
+            if (occasion_done[index] && matrix_due[index]) begin
+              matrix_due[index] <= 1'b0;
+            end else if (occasion_done[index]) begin
               running[index] <= 1'b0;
               busy[index] <= enable[index];
             end

@@ -27,6 +27,7 @@ module chest_seq_queue
   input  logic                issue,
   input  logic                est_transfer,
   input  logic [CONTEXTS-1:0] cov_pending,
+  input  logic [CONTEXTS-1:0] matrix_due,
   input  logic [CONTEXTS-1:0] busy,
   input  logic                filter_idle,
   input  logic                out_idle,
@@ -40,6 +41,10 @@ module chest_seq_queue
 
   localparam int DEPTH = 3;
   localparam int UNISSUED_LIMIT = PACE_UNISSUED_CYCLES * LANES / 4;
+
+  // The first estimate of a symbol leaves one cycle after the words ahead of
+  // it, so at most 23 words ahead keep it within the 24-cycle latency.
+  localparam int AHEAD_LIMIT = PACE_AHEAD_WORDS;
 
   symbol_desc_t [DEPTH-1:0] entry;
   logic [1:0]               count;
@@ -137,30 +142,48 @@ module chest_seq_queue
 
   // pacing counters
   logic [13:0] unissued;
+  logic [13:0] unissued_next;
   logic [9:0]  outstanding;
+  logic [9:0]  outstanding_next;
+  logic [14:0] ahead_next;
   logic [13:0] accepted_words;
+  logic        unissued_within;
+  logic        unissued_near;
+  logic        hold_other;
 
   assign accepted_words = symbol_accepted && current_matched ? current_words : '0;
+  assign unissued_next = unissued + accepted_words - 14'(issue && unissued != '0);
+  assign outstanding_next = outstanding + 10'(issue) - 10'(est_transfer && outstanding != '0);
+  assign ahead_next = 15'(unissued_next) + 15'(outstanding_next);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       unissued <= '0;
       outstanding <= '0;
-      pace_hold <= 1'b0;
+      unissued_within <= 1'b1;
+      unissued_near <= 1'b1;
+      hold_other <= 1'b0;
       datapath_idle <= 1'b0;
     end else begin
-      unissued <= unissued + accepted_words - 14'(issue && unissued != '0);
-      outstanding <= outstanding + 10'(issue) - 10'(est_transfer && outstanding != '0);
-      pace_hold <= unissued > 14'(UNISSUED_LIMIT)
-                   || outstanding > 10'(PACE_OUTSTANDING_WORDS)
-                   || (current_ends & cov_pending) != '0
-                   || ((waiting || (match_valid && current_matched)) && !allocate);
+      unissued <= unissued_next;
+      outstanding <= outstanding_next;
+      unissued_within <= unissued_next <= 14'(UNISSUED_LIMIT);
+      unissued_near <= unissued_next <= 14'(UNISSUED_LIMIT + 1);
+      hold_other <= ahead_next > 15'(AHEAD_LIMIT)
+                    || (current_ends & (cov_pending | matrix_due)) != '0
+                    || ((waiting || (match_valid && current_matched)) && !allocate);
       datapath_idle <= busy == '0 && count == '0 && !waiting && filter_idle && out_idle;
     end
   end
 
+  // The front end registers re_ready from pace_hold, so the unissued bound is
+  // applied to the count as it will stand in the next cycle. A count two
+  // cycles old would hold back-to-back symbols at LANES = 4, which reach the
+  // bound exactly.
+  assign pace_hold = hold_other || !(unissued_within || (unissued_near && issue));
+
   // queue invariants
-  assert property (@(posedge clk) disable iff (reset) !(desc_pop && count == '0));
-  assert property (@(posedge clk) disable iff (reset) !(set_valid && !set_found));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(desc_pop && count == '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(set_valid && !set_found));
 
 endmodule

@@ -45,6 +45,7 @@ module chest_seq_regs
   // handshake
   logic served;
   logic perform;
+  logic carrier_accept;
 
   assign perform = request_sync && !acknowledge && !served && !apb_reset && !hold;
 
@@ -99,8 +100,6 @@ module chest_seq_regs
   assign accept = perform && write && mapped && !refuse;
 
   // the engine starts a cycle later, from the written register
-  logic carrier_accept;
-
   assign carrier_accept = accept && hit_carrier;
 
   always_ff @(posedge clk) begin
@@ -186,9 +185,14 @@ module chest_seq_regs
     .gated_clock(response_clock)
   );
 
+  // An acknowledge given just before rst_n still reaches the APB side until
+  // its own copy of the reset arrives, two pclk edges later. The response
+  // resets to an error, so that such an access ends with apb_pslverr and not
+  // with cleared data.
   always_ff @(posedge response_clock) begin
     if (reset) begin
-      response_data <= '0;
+      response_data.error <= 1'b1;
+      response_data.data <= '0;
     end else begin
       response_data.error <= !mapped || refuse;
       response_data.data <= write || !mapped ? 32'd0 : read_data;

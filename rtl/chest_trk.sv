@@ -124,23 +124,20 @@ module chest_trk
   );
 
   // residuals of each set still on their way into the sums
-  logic [6:0] flight_valid;
-  logic [6:0] flight_set;
+  logic [7:0] flight_valid;
+  logic [7:0] flight_set;
 
   always_ff @(posedge unit_clock) begin
     if (reset) begin
       flight_valid <= '0;
       flight_set <= '0;
     end else begin
-      flight_valid <= {flight_valid[5:0], residual_valid};
-      flight_set <= {flight_set[5:0], fill_set};
+      flight_valid <= {flight_valid[6:0], residual_valid};
+      flight_set <= {flight_set[6:0], fill_set};
     end
   end
 
   // per-symbol sums
-  logic         write_valid;
-  logic         write_set;
-  logic [1:0]   write_slot;
   logic         sum_set;
   logic [1:0]   sum_slot;
   logic [1:0]   sum_word;
@@ -162,13 +159,10 @@ module chest_trk
     .read_set(sum_set),
     .read_slot(sum_slot),
     .read_word(sum_word),
-    .read_data(sum_data),
-    .write_valid,
-    .write_set,
-    .write_slot
+    .read_data(sum_data)
   );
 
-  // a residual's last write lands seven cycles after it arrived
+  // a residual's last write lands eight cycles after it arrived
   assign set_busy[0] = (residual_valid & ~fill_set) | (|(flight_valid & ~flight_set));
   assign set_busy[1] = (residual_valid & fill_set) | (|(flight_valid & flight_set));
 
@@ -258,13 +252,13 @@ module chest_trk
   assign trk_idle = ~busy;
 
   // residual_end closes the symbol whose residuals came before it
-  assert property (@(posedge clk) disable iff (reset) ~(residual_valid & residual_end));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(residual_valid & residual_end));
 
   // A symbol must not reach a slot of a set whose write-back has not left
   // that slot yet.
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (value_valid & (value_set == pending_set)) |-> ~slot_pending[value_slot]);
 
-  assert property (@(posedge clk) disable iff (reset) take |-> (symbol_count != 2'd3) | symbol_end);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> (symbol_count != 2'd3) | symbol_end);
 
 endmodule

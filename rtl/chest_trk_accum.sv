@@ -24,10 +24,7 @@ module chest_trk_accum
   input  logic              read_set,
   input  logic [1:0]        read_slot,
   input  logic [1:0]        read_word,
-  output logic [255:0]      read_data,
-  output logic              write_valid,
-  output logic              write_set,
-  output logic [1:0]        write_slot
+  output logic [255:0]      read_data
 );
 
   localparam int ACCUMULATOR_BITS = 42;
@@ -117,9 +114,6 @@ module chest_trk_accum
     end
   end
 
-  assign write_valid = update_valid;
-  assign write_set = update_set;
-  assign write_slot = update_slot;
 
   // write-back view: values 5w to 5w + 4 in bits 44j + 43 to 44j of word w;
   // the top 36 bits hold value 15 in words 0 and 1 and the count in word 2

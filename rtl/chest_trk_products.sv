@@ -1,9 +1,10 @@
 // Residuals and the 16 real outer products, one beat of four values a cycle
 //
-// A pilot RE's residual e = sat16(h - est) is formed and recoded in one
-// cycle. Pilot REs are four issue cycles apart, so the four dots then take
-// the four beats of the matrix in turn: the diagonal, then Re and Im of
-// R01 and R02, of R03 and R12, and of R13 and R23.
+// A pilot RE's residual e = sat16(h - est) is formed in one cycle. Pilot
+// REs are four issue cycles apart, so the four dots then take the four
+// beats of the matrix in turn: the diagonal, then Re and Im of R01 and R02,
+// of R03 and R12, and of R13 and R23. Each beat's operands are picked and
+// recoded a cycle before its dots.
 
 module chest_trk_products
   import chest_pkg::*;
@@ -24,9 +25,7 @@ module chest_trk_products
 
   // residual, components 2a (I) and 2a + 1 (Q) of antenna a
   logic [7:0][15:0]     error;
-  logic [7:0][7:0][2:0] error_digits;
   logic [7:0][15:0]     error_q;
-  logic [7:0][7:0][2:0] error_digits_q;
   logic [1:0]           error_slot;
   logic                 error_set;
 
@@ -42,18 +41,11 @@ module chest_trk_products
         error[component] = difference[15:0];
       end
     end
-    chest_acorr_booth #(
-      .WIDTH(16)
-    ) u_booth (
-      .value(error[component]),
-      .digits(error_digits[component])
-    );
   end
 
   always_ff @(posedge clk) begin
     if (residual_valid) begin
       error_q <= error;
-      error_digits_q <= error_digits;
       error_slot <= residual.slot;
       error_set <= fill_set;
     end
@@ -95,35 +87,70 @@ module chest_trk_products
     end
   end
 
-  logic [3:0][3:0][PRODUCT_BITS-1:0] reduced;
-  logic [3:0][3:0][PRODUCT_BITS-1:0] reduced_q;
-  logic [PRODUCT_BITS-1:0]           dot_correction;
+  // operands of each dot for the beat
+  logic [3:0][1:0][15:0]     operand;
+  logic [3:0][1:0][7:0][2:0] operand_digits;
+  logic [3:0]                operand_imaginary;
+  logic                      operand_valid;
+  logic [1:0]                operand_beat;
 
-  for (genvar dot = 0; dot < 4; dot++) begin : g_dot
-    logic [1:0]              row;
-    logic [1:0]              column;
-    logic                    imaginary;
-    logic [1:0][15:0]        multiplicand;
-    logic [1:0][7:0][2:0]    digits;
-    logic [PRODUCT_BITS-1:0] correction;
+  for (genvar dot = 0; dot < 4; dot++) begin : g_operand
+    logic [1:0]           row;
+    logic [1:0]           column;
+    logic                 imaginary;
+    logic [1:0][15:0]     multiplier;
+    logic [1:0][7:0][2:0] recoded;
 
     assign row = ROW[beat][dot];
     assign column = COLUMN[beat][dot];
     assign imaginary = (beat != 2'd0) && dot[0];
 
     // Re = aI bI + aQ bQ, Im = aQ bI - aI bQ
-    assign multiplicand[0] = error_q[2*column];
-    assign multiplicand[1] = error_q[2*column+1];
-    assign digits[0] = imaginary ? error_digits_q[2*row+1] : error_digits_q[2*row];
-    assign digits[1] = imaginary ? error_digits_q[2*row] : error_digits_q[2*row+1];
+    assign multiplier[0] = imaginary ? error_q[2*row+1] : error_q[2*row];
+    assign multiplier[1] = imaginary ? error_q[2*row] : error_q[2*row+1];
+
+    for (genvar term = 0; term < 2; term++) begin : g_term
+      chest_acorr_booth #(
+        .WIDTH(16)
+      ) u_booth (
+        .value(multiplier[term]),
+        .digits(recoded[term])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      operand[dot][0] <= error_q[2*column];
+      operand[dot][1] <= error_q[2*column+1];
+      operand_digits[dot] <= recoded;
+      operand_imaginary[dot] <= imaginary;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      operand_valid <= 1'b0;
+      operand_beat <= '0;
+    end else begin
+      operand_valid <= |beat_active;
+      operand_beat <= beat;
+    end
+  end
+
+  // dots
+  logic [3:0][3:0][PRODUCT_BITS-1:0] reduced;
+  logic [3:0][3:0][PRODUCT_BITS-1:0] reduced_q;
+  logic [PRODUCT_BITS-1:0]           dot_correction;
+
+  for (genvar dot = 0; dot < 4; dot++) begin : g_dot
+    logic [PRODUCT_BITS-1:0] correction;
 
     chest_acorr_dot #(
       .WIDTH(PRODUCT_BITS),
       .OUTPUTS(4)
     ) u_dot (
-      .multiplicand,
-      .digits,
-      .negate({imaginary, 1'b0}),
+      .multiplicand(operand[dot]),
+      .digits(operand_digits[dot]),
+      .negate({operand_imaginary[dot], 1'b0}),
       .reduced(reduced[dot]),
       .correction
     );
@@ -145,8 +172,8 @@ module chest_trk_products
       reduced_valid <= 1'b0;
       reduced_beat <= '0;
     end else begin
-      reduced_valid <= |beat_active;
-      reduced_beat <= beat;
+      reduced_valid <= operand_valid;
+      reduced_beat <= operand_beat;
     end
   end
 
@@ -181,18 +208,22 @@ module chest_trk_products
   end
 
   // slot and set of the residual in flight
+  logic [1:0] operand_slot;
+  logic       operand_set;
   logic [1:0] reduced_slot;
   logic       reduced_set;
 
   always_ff @(posedge clk) begin
-    reduced_slot <= error_slot;
-    reduced_set <= error_set;
+    operand_slot <= error_slot;
+    operand_set <= error_set;
+    reduced_slot <= operand_slot;
+    reduced_set <= operand_set;
     value_slot <= reduced_slot;
     value_set <= reduced_set;
   end
 
   // Residuals come at most one in four cycles, so a residual's beats never
   // overlap the next one's.
-  assert property (@(posedge clk) disable iff (reset) residual_valid |-> ~(|beat_active[2:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) residual_valid |-> ~(|beat_active[2:0]));
 
 endmodule

@@ -245,11 +245,13 @@ module chest_trk_state
   logic          divider_busy;
   logic          divider_done;
   logic [15:0]   divider_result;
-  context_cfg_t  finish_cfg;
+  logic [3:0]    finish_cov_shift;
+  logic [3:0]    finish_average_shift;
   logic [3:0]    next_context;
   logic          any_request;
 
-  assign finish_cfg = context_cfg[finish_context];
+  assign finish_cov_shift = context_cfg[finish_context].cov_shift;
+  assign finish_average_shift = context_cfg[finish_context].average_shift;
 
   always_comb begin
     next_context = '0;
@@ -420,7 +422,7 @@ module chest_trk_state
             fetch_high <= 1'b1;
           end
         end else begin
-          hold <= ram_data[44*(fetch_value%5) +: 44];
+          hold <= ram_data[44*(32'(fetch_value)%5) +: 44];
           fetch_value <= fetch_value + 5'd1;
         end
       end
@@ -442,9 +444,9 @@ module chest_trk_state
     .start(divider_start),
     .sum(hold),
     .count,
-    .cov_shift(finish_cfg.cov_shift),
+    .cov_shift(finish_cov_shift),
     .average(average_word[16*divide_value[3:0] +: 16]),
-    .average_shift(finish_cfg.average_shift),
+    .average_shift(finish_average_shift),
     .first(first[finish_context]),
     .busy(divider_busy),
     .done(divider_done),
@@ -475,6 +477,12 @@ module chest_trk_state
 
   assign busy = (|job_valid) | back_active | any_request | finish_active | divider_busy | (tag_waiting != TAG_NONE) | (tag_returned != TAG_NONE);
 
-  assert property (@(posedge clk) disable iff (reset) job_push |-> ~(&job_valid) | job_done);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) job_push |-> ~(&job_valid) | job_done);
+
+  // A context's next occasion must not start writing its running sums
+  // before the finish of the previous one has read them.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (back_port & back_write & back_entry.starts_occasion)
+      |-> ~finish_request[back_entry.context_index] & ~(finish_active & (finish_context == back_entry.context_index)));
 
 endmodule

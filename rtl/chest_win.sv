@@ -407,7 +407,7 @@ module chest_win
 
   // the sequencer moves the next symbol to the head on a pop
   property pop_moves_next;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
       desc_pop && desc_next_valid |=>
         desc_head_valid && desc_head.carrier == $past(desc_next.carrier) &&
         desc_head.symbol == $past(desc_next.symbol) && desc_head.half == $past(desc_next.half);
