@@ -90,23 +90,27 @@ Each of the three CORESET slots of a symbol has a Gold generator (x1 and x2, 31 
 First pass
 ~~~~~~~~~~
 
-The pilot stream from the front end carries a slot number (0 to 2) and a segment-start flag. Per slot the first pass keeps R0, R1, R2 and D in 44-bit registers and the counts n0, n1, n2 in 10 bits. The products of a pilot with the two previous pilots of its segment are registered, then added into the slot's registers in one cycle with nothing else in the loop. After the symbol's last pilot, the set of each slot is computed by one normalizer and compare bank in three cycles, slot 0 first. Slots are numbered in order of each CORESET's lowest RB, so slot 0 is always the first to be filtered.
+The pilot stream from the front end carries a slot number (0 to 2) and a segment-start flag. Per slot the first pass keeps R0, R1, R2 and D in 44-bit registers and the counts n0, n1, n2 in 10 bits. A product engine of eight two-term dot products serves each pilot in three phases (lag 1, lag 2, then power and noise), so it takes a pilot every three cycles. A four-entry queue absorbs the burst of up to four pilots with which the front end's queue drains at a symbol's start. Pilots otherwise come at most one in four cycles, so the engine is idle when the last pilot of a symbol arrives. Each product is added into its slot's register in one cycle with nothing else in the loop.
+
+After the symbol's last pilot, one normalizer and compare bank computes the set of each slot, slot 0 first and the others one cycle apart. Slots are numbered in order of each CORESET's lowest RB, so slot 0 is always the first to be filtered.
 
 44 bits are needed because a 275-RB symbol has up to 825 pilots of up to 2^33 each over four antennas (2^42.7), and lags 1 and 2 are signed.
 
 Window and lanes
 ~~~~~~~~~~~~~~~~
 
-The window unit walks the RBs of the symbol in 6-RB groups, skips groups that no CORESET holds in one cycle each, and issues the REs of every segment. For a segment it first preloads the idle bank of each lane with the segment's pilots 0 to 4 (window positions 3 to 7, positions 0 to 2 zero). The bank becomes active on the segment's first RE. Every fourth RE the active bank shifts by one pilot and takes the next pilot word, or zero past the segment's end. Preloads and shifts share the single broadcast word of each cycle. A segment of R RBs needs 3R broadcasts over 12R cycles at LANES = 4, so the preload of the next segment always finishes in time, even for 1-RB segments.
+The window unit walks the RBs of the symbol in 6-RB groups and issues the REs of every segment. A run of groups that no CORESET holds is skipped in one step. For a segment it first preloads the idle bank of each lane with the segment's pilots 0 to 4 (window positions 3 to 7, positions 0 to 2 zero). The bank becomes active on the segment's first RE. Every fourth RE the active bank shifts by one pilot and takes the next pilot word, or zero past the segment's end. Preloads and shifts share the single broadcast word of each cycle. A segment of R RBs needs 3R broadcasts over 12R cycles at LANES = 4, so the preload of the next segment always finishes in time, even for 1-RB segments.
 
-Each lane reads one coefficient word every cycle from its two 256x64 macros at address 8 set + 4 edge + phase. The multiply and adder tree take five stages: partial products of the 16-bit tap and the 16-bit pilot component, two adder stages, the final sum, then round and saturate.
+Each lane reads one coefficient word every cycle from its two 256x64 macros at address 8 set + 4 edge + phase. The eight products of a component and their sum form one carry-save tree, registered after levels 2, 5, 8 and 10, and the fifth stage does the final add, rounding and saturation. A plain 16x16 multiplier takes about 860 ps at the slow corner, so the products are never resolved on their own.
+
+The window preloads the first segment of a symbol that is still arriving, so a preload read can meet a pilot write on the same single-port macro. The write wins, the pilot buffer flags the read as missed beside its data, and the window repeats the preload from that pilot. A pilot is never read in the cycle in which it is written.
 
 Tracker
 ~~~~~~~
 
-At each pilot RE the lanes pass the LS pilot of the window centre along with the estimate, so the tracker forms the residual without a second pilot read. The 16 real products are added into the sums of the RE's slot. The tracker keeps two sets of three slot accumulators, one for the symbol being filtered and one being written back, because symbols follow without a gap. After a symbol, each slot's sums are added into the context's running sums in the state macro (read, add, write). After the occasion's last symbol a sequential divider forms the 16 values of C, and the average A is updated and written with a pending flag. The covariance output sends the pending matrices in context order and clears each flag when beat 3 has been taken.
+At each pilot RE the lanes pass the LS pilot of the window centre along with the estimate, so the tracker forms the residual without a second pilot read. Pilot REs are at least four cycles apart, so one residual's 16 real products are formed in four beats of four. They are added into the sums of the RE's slot. The tracker keeps two sets of three slot accumulators, one for the symbol being filtered and one being written back, because symbols follow without a gap. After a symbol, each slot's sums are added into the context's running sums in the state macro (read, add, write), strictly in order, slot 0 first. A later symbol's write-back of the same context therefore always reads the data that the earlier one wrote, and no read overtakes a write. On an occasion's first symbol the sums are loaded instead of added. After the occasion's last symbol a sequential divider forms the 16 values of C (about 20 cycles a value), and the average A is updated and written with a pending flag. The covariance output sends the pending matrices in context order and clears each flag when beat 3 has been taken.
 
-State macro map, for context k: words 4k to 4k + 2 hold the 16 running sums of 44 bits and the count n, word 4k + 3 holds the average A as 16 values of 16 bits in beat order. A running-sum read and a write-back of the same context meet when one carrier runs back-to-back symbols of one CORESET; the write-back data is then forwarded to the read.
+State macro map, for context k: words 4k to 4k + 2 hold the 16 running sums of 44 bits and the count n, word 4k + 3 holds the average A as 16 values of 16 bits in beat order.
 
 Output stage
 ~~~~~~~~~~~~
@@ -119,10 +123,10 @@ Input pacing
 The sequencer takes the last RE of a matched symbol only when
 
 * the REs of earlier symbols not yet issued to the lanes need at most 12 cycles of lane time (12 LANES/4 REs), and
-* the estimate words of earlier symbols not yet transferred at ``est_*`` number at most 20, and
-* the symbol does not finish an occasion of a context that is still pending.
+* those REs together with the estimate words of earlier symbols not yet transferred at ``est_*`` number at most 23, and
+* the symbol does not finish an occasion of a context whose previous matrix is still being computed or has not left yet.
 
-The first two bounds follow from the pipeline: a symbol's first estimate leaves at the latest of 20 cycles after the last RE, 12 cycles after the earlier work has been issued, and one cycle after the words ahead of it. The second bound covers a FIFO that filled while ``est_ready`` was low.
+Both bounds follow from the pipeline. A symbol's first estimate leaves at the latest of about 20 cycles after its last RE, 12 cycles after the earlier work has been issued, and one cycle after the words ahead of it, so 23 words ahead keep it within 24 cycles. The second bound also covers a FIFO that filled while ``est_ready`` was low. The bounds are applied to the counts as they will stand in the next cycle, because at LANES = 4 back-to-back symbols of equal size arrive exactly at the 12-cycle bound.
 
 Symbol descriptors
 ~~~~~~~~~~~~~~~~~~
