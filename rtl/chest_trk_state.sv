@@ -422,7 +422,11 @@ module chest_trk_state
             fetch_high <= 1'b1;
           end
         end else begin
-          hold <= ram_data[44*(32'(fetch_value)%5) +: 44];
+          for (int segment = 0; segment < 5; segment++) begin
+            if (fetch_value == 5'(segment) || fetch_value == 5'(segment + 5) || fetch_value == 5'(segment + 10)) begin
+              hold <= ram_data[44*segment +: 44];
+            end
+          end
           fetch_value <= fetch_value + 5'd1;
         end
       end
@@ -430,13 +434,28 @@ module chest_trk_state
         divide_value <= divide_value + 5'd1;
         result_value <= divide_value[3:0];
       end
-      if (divider_done) begin
-        average_word[16*result_value +: 16] <= divider_result;
+      // constant part-selects only, so that every reader of the RTL
+      // elaborates the same write
+      for (int value = 0; value < 16; value++) begin
+        if (divider_done && result_value == 4'(value)) begin
+          average_word[16*value +: 16] <= divider_result;
+        end
       end
     end
   end
 
   assign divider_start = (finish_state == FINISH_VALUES) & hold_valid & ~divider_busy;
+
+  logic [15:0] divide_average;
+
+  always_comb begin
+    divide_average = average_word[15:0];
+    for (int value = 1; value < 16; value++) begin
+      if (divide_value[3:0] == 4'(value)) begin
+        divide_average = average_word[16*value +: 16];
+      end
+    end
+  end
 
   chest_trk_divider u_divider (
     .clk,
@@ -445,7 +464,7 @@ module chest_trk_state
     .sum(hold),
     .count,
     .cov_shift(finish_cov_shift),
-    .average(average_word[16*divide_value[3:0] +: 16]),
+    .average(divide_average),
     .average_shift(finish_average_shift),
     .first(first[finish_context]),
     .busy(divider_busy),
