@@ -138,3 +138,31 @@ Second review
      - minor
      - Symbols that match no CORESET clock only the handshake and symbol tracking; idle power is measured with four carriers' REs arriving and no occasion.
      - ``idle`` (power activity)
+
+Changes since the reviews
+-------------------------
+
+These changes to the architecture came from implementation and have not yet had a review of their own. Each is covered by the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - covered by
+   * - Configuration registers stand in the clk domain and every access crosses by the handshake.
+     - Closes the stale busy window of S2 at its cause.
+     - ``apb``, ``resets``
+   * - The first pass serves a pilot every three cycles with a four-entry queue, instead of one a cycle.
+     - The full-rate product array alone was about 65,000 cells. Pilots arrive one in four cycles apart from a burst of four at a symbol's start.
+     - every run (sets compared through the estimates), ``fullscale``
+   * - An enabled context starts its next occasion while the previous occasion's matrix is still being computed.
+     - Otherwise occasions in back-to-back symbols or slots were missed. Pacing holds the new occasion's last RE until the earlier matrix has left, so no matrix is overwritten.
+     - ``apb``, ``resets``, ``covblock``
+   * - The tracker writes each symbol's sums back in order at the symbol's end, with no forwarding.
+     - In-order write-back means no read can overtake a write of the same context.
+     - ``workload``, ``segments``
+   * - The RTL supports LANES = 2 and 4 only.
+     - Lanes 3 and 5 need per-lane window state and a skid word (R15).
+     - LANES = 4 in every run; LANES = 2 only in a unit bench of the filter

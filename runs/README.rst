@@ -56,3 +56,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - -
      - 47,291 (cells after placement)
      - `trial-placement <trial-placement.rst>`_
+   * - select-rework, LANES = 4
+     - working tree after 01de8a2, not committed
+     - synthesis, stopped by the cell limit (143,856 cells)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 41,339
+     - `select-rework <select-rework.rst>`_
