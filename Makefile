@@ -30,7 +30,7 @@ model-test:
 	python3 tests/test_model.py
 
 # function checks on the RTL
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 check-function:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
