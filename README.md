@@ -19,6 +19,7 @@ Figures are from commit `f765c84` (the RTL of `01de8a2` with the tracker fix of 
 | throughput | LANES/4 REs a cycle (1000 estimates per kcycle at LANES = 4) | 1000.00 | testbench run `workload` |
 | latency | last RE in to first estimate out at most 24 cycles | 21 (workload), at most 23 in any run | testbench runs |
 | testbench | every run passes | nine of nine pass in the sign-off command's bench check | `make check-function` |
+| mutants | 26 of 30 and 14 of 20 in control logic caught | 22 of 30 (control logic met) | `make check-function` |
 | outline | 3:2, 63% starting utilization | 321.4 x 214.4 um at 62.97% in the trial placement; not placed by the flow | runs/trial-placement.rst |
 | pin order | north: cov, est, re; west: APB and test | met in the trial placement (floorplan check passes, and fails on five faulted copies) | flow/pins.tcl, scripts/check_floorplan.py |
 | SLVT share | at most 25% of cells | 3.1% of the synthesized netlist | flow/netlist_cells.py |
@@ -33,7 +34,7 @@ Open, each listed in `signoff/pending` with its figure where a check reports it:
 
 - the synthesized netlist is 43% over the flow's cell limit, mostly in the lanes, the first pass and the tracker, so the flow does not place, and the clock tree, routing and every layout, power and IR check have not run;
 - the scan-port exceptions match no path until the chains are stitched, which needs placement;
-- mutants and coverage are not yet part of CI; the four-state reset check, the scan shift simulation and equivalence have not run on a netlist of the flow;
+- mutants run in CI and catch 22 of 30 against a bar of 26, so the survivors need directed tests; coverage is not yet part of CI, and the four-state reset check, the scan shift simulation and equivalence have not run on a netlist of the flow;
 - LANES stays at 4, the configuration on which the testbench passes, while the size is brought down; LANES = 2 alone still leaves 134,876 cells.
 
 ## Using the repository
