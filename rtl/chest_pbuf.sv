@@ -58,6 +58,7 @@ module chest_pbuf
 
     chest_ram_256x128 u_ram (
       .clk,
+      .reset,
       .scan_en,
       .enable(write_hit | read_hit),
       .write(write_hit),

@@ -2,6 +2,7 @@
 
 module chest_ram_256x128 (
   input  logic         clk,
+  input  logic         reset,
   input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
@@ -30,17 +31,19 @@ module chest_ram_256x128 (
   // read. The register loads zero in the cycle after that unless another read
   // follows, so the pilot buffer can OR the words of its macros without a
   // select. Each quarter of the word has its own copy of the read flag, to
-  // keep the flag's fan-out beside the macro.
+  // keep the flag's fan-out beside the macro. The register is cleared in
+  // reset too, because a macro that is never read would otherwise add its
+  // power-up value to every word of the OR.
   always_ff @(posedge clk) begin
     for (int quarter = 0; quarter < QUARTERS; quarter++) begin
-      read_taken[quarter] <= enable & ~write;
+      read_taken[quarter] <= enable & ~write & ~reset;
     end
-    loaded <= read_taken[0];
+    loaded <= read_taken[0] & ~reset;
   end
 
   chest_clock_gate u_data_gate (
     .clk,
-    .enable(read_taken[0] | loaded),
+    .enable(read_taken[0] | loaded | reset),
     .test_enable(scan_en),
     .gated_clock(data_clock)
   );
