@@ -385,6 +385,8 @@ Both resets are asynchronous at the port and synchronous inside. ``rst_n`` passe
 
 The minimum length of each reset is 20 ns (four ``pclk`` periods). This covers the two-stage synchronizer of the pclk domain, the three stages of the clk domain and the abort of a handshake in flight. The two resets can be asserted alone or together, in any order.
 
+At power-up every register holds an unknown value, so the ports are undefined until the first ``rst_n`` has taken effect, which is at most four ``clk`` edges after ``rst_n`` falls (``pclk`` likewise for the APB side). The neighbor must hold ``rst_n`` and ``presetn`` low from power-up for at least the minimum length and ignore ``re_ready``, ``est_*``, ``cov_*`` and ``apb_*`` outputs until then.
+
 .. list-table::
    :header-rows: 1
 

@@ -158,6 +158,7 @@ module chest_tb;
   int  reset_high_edges = 0;
   int  reset_pulse_edges = 0;
   bit  in_reset = 1'b1;
+  bit  reset_taken = 1'b0;
   bit  checks_on = 1'b0;
   bit  rst_fell = 1'b0;
   bit  cut_pending = 1'b0;
@@ -693,6 +694,8 @@ module chest_tb;
     end
 
     // Reset takes effect by the fourth edge and lasts at least two edges past the release
+    if (rst_n !== 1'b1 && reset_low_edges >= 4)
+      reset_taken = 1'b1;
     in_reset = (rst_n !== 1'b1 && reset_low_edges >= 4) ||
                (rst_n === 1'b1 && reset_pulse_edges >= 4 && reset_high_edges <= 2);
     if (rst_n === 1'b1 && reset_high_edges == 3 && reset_pulse_edges >= 4)
@@ -915,9 +918,13 @@ module chest_tb;
     if (!finished) begin
       cycle++;
       track_reset();
-      monitor_re();
-      monitor_est();
-      monitor_cov();
+
+      // The ports are undefined from power-up until the first reset takes effect
+      if (reset_taken) begin
+        monitor_re();
+        monitor_est();
+        monitor_cov();
+      end
       rst_fell = 1'b0;
       if (commands_started && cycle - last_progress_cycle > WATCHDOG_CYCLES)
         fatal($sformatf("watchdog: nothing moved for %0d cycles, %0d of %0d estimates and %0d of %0d covariance beats seen",
