@@ -69,7 +69,7 @@ KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS = slow typical fast
 
-.PHONY: synth floorplan place cts repair global_route route final gds views layout \
+.PHONY: bumps synth floorplan place cts repair global_route route final gds views layout \
     check_floorplan check_layout check_floorplan_faults flow_force
 
 synth: $(SYNTH_OUT)/chest.v
@@ -120,6 +120,10 @@ $(FLOORPLAN_OUT)/chest.odb: $(FLOORPLAN_OUT)/inputs.sha
 	@rm -f $@
 	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) NETLIST=$(SYNTH_OUT)/chest.v \
 	    $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; rm -f $@; exit 1; }
+
+# the sign-off configuration's supply sources, written with the grid
+bumps: $(FLOORPLAN_OUT)/chest.odb
+	cp $(FLOORPLAN_OUT)/bumps.toml signoff/chest.bumps.toml
 
 $(PLACE_OUT)/inputs.sha: $(FLOORPLAN_OUT)/chest.odb flow_force
 	$(call write_stamp,$(FLOORPLAN_OUT)/chest.odb $(SDC) $(addprefix $(FLOW_DIR)/,settings.tcl libraries.tcl rc.tcl place.tcl scan_stitch.tcl),$(PLATFORM_DIR) $(MACRO_LIBS) $(LAYOUT_DONT_USE))

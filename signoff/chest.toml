@@ -1,4 +1,6 @@
-include = "signoff/chest.limits.toml"
+# The bump feed points come from the floorplan (make bumps), and the rebuilt
+# check below fails when the copy no longer matches the layout.
+include = ["signoff/chest.limits.toml", "signoff/chest.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -39,6 +41,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+[[rebuilt]]
+committed = "signoff/chest.bumps.toml"
+built = "build/flow/floorplan/bumps.toml"
 
 # clock-domain crossings
 [[crossing]]
