@@ -196,3 +196,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0 (routing check)
      - -
      - `full-size-route <full-size-route.rst>`_
+   * - grid-1, denser grid and local FIFO grid, sign-off drop from the bumps
+     - d00b842
+     - views (extracted, three corners); sign-off IR check
+     - -45.1
+     - -0.24
+     - +3.1 (fast)
+     - 17 tracks on 17 gcell edges
+     - 0
+     - -
+     - `power-grid <power-grid.rst>`_

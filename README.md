@@ -30,7 +30,7 @@ Figures are from the CI run (`.ci/run`, 27 min) of commit `cb0b5f3` on a clean c
 | scan | 16 chains (14 on clk, 2 on pclk), shifted through on the routed netlist | 16 of 16 shift (14 of 1,610 or 1,611 flops on clk, 2 of 153 on pclk), four-state, routed netlist of the CI run | `make check-scan-shift` |
 | reset | no control output unknown after reset, four-state | 835 checks pass on the routed netlist of the CI run | `make check-xreset-netlist` |
 | idle and one-carrier power | at most 15% and 40% of full load | not measured on the routed netlist yet | scripts/power_scenarios.sh |
-| static IR drop | at most 3% a rail at 1.25 times each run's power | sign-off drop 6.87% (VDD) and 5.64% (VSS) at the workload's power against 2.4%, worst at the FIFO macros; the project's three-scenario script has not run on the routed design | sign-off ir check, scripts/ir_scenarios.tcl |
+| static IR drop | at most 3% a rail at 1.25 times each run's power | sign-off drop from the bumps 2.59% (VDD) and 1.55% (VSS) at the workload's power against 2.4%, worst in the channel between the FIFO macros (6.87% and 5.64% with ideal supplies on the old grid); the project's three-scenario script has not run on the routed design | sign-off ir check, runs/power-grid.rst |
 
 ## Status
 
@@ -42,7 +42,7 @@ Open, each listed in `signoff/pending` with its figure:
 - single-track global-route overflow beside the state macro and over the FIFO macros, where the hold buffers for the macros' 50 ps input hold crowd; the detailed router clears it (`flow_global_overflow`);
 - `make signoff` from a clean checkout has not run, and the RTL is not frozen. A complete sign-off run of the CI layout had, when this was written, passed placement, size, grid, design, equiv, rtl, lvs, coverage, macros, bench, parasitics, corners and routing, and passed power, failed gatesim (every run from random start states: an unreset register reaches the estimates, `chest:gatesim:*`), IR (6.87% on VDD and 5.64% on VSS against 2.4%, worst at the FIFO macros, `chest:ir:drop/*`), slack (setup above), electrical (two clock-gate test-enable pins on the `scan_en` tree at 0.3267 ns against 0.32 ns, `chest:electrical:slew/*`), structure and crossings (both since answered in signoff/chest.toml and passing when run alone); mutants, DRC and the rest had not reported when the session's runs ended (runs/full-size-route.rst);
 - the power ratios and IR drop on the routed netlist have no figures yet. The testbench build around the routed netlist (with activity tracing) takes over 40 minutes and up to 20 GB, and its first run, on route-1, showed estimate mismatches although that netlist is proved equal to the RTL: with zero-delay clock trees the flops on later branches raced the earlier ones. Flops and macros now update 1 ps after their edge in that build, which has not been run again;
-- the first IR run (on the older trial layout) showed the standard-cell rows between the two FIFO macros fed through short rail segments (5% drop at idle); the M5 strap pitch of the grid must be halved or the channels aligned to the straps before the IR figures mean anything;
+- the sign-off drop, now fed from the bumps, is 2.59% on VDD against 2.4% with the denser grid: a core M5 pair falls in the halo of the FIFO macros' own grid and leaves the channel between them short (`chest:ir:drop/*`, runs/power-grid.rst);
 - the clock tree hangs the root gates' enable flops on the leaves, not on the gate's input net as the plan says, because there their enable logic misses setup; the tree builder reports the pclk registers 34.5 ps apart against its 30 ps bound and passes it;
 - nine reads in the sequencer, front end, window and tracker can index past the end of an array (twelve contexts in a four-bit index, for example), where simulation gives x and the netlist any value; the equivalence job therefore takes the RTL's x as a don't-care, and the reads should be bounded;
 - weaknesses found: the tracker's rings rely on symbol spacing (5 cycles of margin at LANES = 4) rather than an interlock, and the front end reads the sequencer's match in place on a timing argument; both are covered by assertions or runs, not by proof. No run yet holds two pending covariance matrices from different symbols with the higher context first. The twelve runs take 27.8 s of simulation in the sign-off bench check (about 45 s with the build on a loaded machine).
