@@ -196,3 +196,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0 (routing check)
      - -
      - `full-size-route <full-size-route.rst>`_
+   * - clock-1, clock gates copied by the tree builder, repair to the ends within reach, scan enable repaired (CI placement of cb0b5f3)
+     - 5b8069d, da50a27
+     - views (extracted, three corners); sign-off slack and electrical
+     - -5.3 (flow), +6.7 (sign-off)
+     - -0.005
+     - -6.8 (fast, flow), -2.5 (typical, sign-off)
+     - 9 tracks on 9 gcell edges
+     - 0
+     - 35,519 (cells after fill, 70%)
+     - `clock-tree-gates <clock-tree-gates.rst>`_
