@@ -287,7 +287,7 @@ Clock tree and hold
 
 Each clock gets one tree, built after placement with its skew bounded at 30 ps, close to the spread of port registers around their mean arrival that sign-off allows at ASAP7. The tree uses RVT BUFx4, BUFx8 and BUFx12. Clock nets route on M4 to M7, so their wires are estimated with M5's resistance rather than the platform's default, which is about three times higher. The macro clock pins stay on the gated clock of their unit, so the builder hangs them on the register tree and balances them against the flops of that unit.
 
-A clock gate's clock pin lies ahead of its registers by the delay of what it drives, and every path into its enable loses that much of the cycle. The builder therefore copies each gate, root and second-level alike, and puts a copy beside each group of its registers, so a copy drives its leaf buffers directly. A root gate then leads its registers by about 230 ps at the slow corner instead of 270 ps, and a second-level gate by about 150 ps. The root enable flops are leaves like the other flops and do not sit on the gate's input net. Their one-cycle-ahead enable logic fits into a cycle between leaves, but not into one that ends that much early, while the short path from the enable flop to its gate still meets the gating check. Note that three second-level gates still take a port into their enable (``re_valid`` in the front end's input register, ``est_ready`` in the output stage and ``cov_ready`` in the tracker's output), each with the port's whole budget, so these paths are the first to miss when the tree grows.
+Every clock gate drives a subtree of its own, so its clock pin lies ahead of its registers by that subtree's delay, about 300 ps at the slow corner for a root gate. The root enable flops are leaves like the other flops and do not sit on the gate's input net. Their one-cycle-ahead enable logic fits into a cycle between leaves, but not into one that ends 300 ps early, while the short path from the enable flop to its gate still meets the gating check.
 
 After the tree the constraints are read again with propagated clocks, so the port budgets count from the mean clock arrival at the port registers.
 

@@ -196,9 +196,9 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0 (routing check)
      - -
      - `full-size-route <full-size-route.rst>`_
-   * - clock-1, clock gates copied by the tree builder, repair to the ends within reach, scan enable repaired (CI placement of cb0b5f3)
-     - 5b8069d, da50a27
-     - views (extracted, three corners); sign-off slack and electrical
+   * - clock-1, clock gates copied by the tree builder, repair to the ends within reach, scan enable repaired (CI placement of cb0b5f3); held back, the netlist was not proved
+     - 5b8069d, da50a27 (copies reverted in 40f52a8)
+     - views (extracted, three corners); sign-off slack and electrical; equivalence inconclusive
      - -5.3 (flow), +6.7 (sign-off)
      - -0.005
      - -6.8 (fast, flow), -2.5 (typical, sign-off)

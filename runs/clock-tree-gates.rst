@@ -16,14 +16,14 @@ The tree builder gives each clock gate a subtree of its own behind it and balanc
    clkbuf_leaf_1__024708_/Y (BUFx8)             593.8
    u_acorr.u_select.noise_scaled[5]/CLK         594.0
 
-The unreachable port path also cut the repair short. Setup repair judged the target out of reach from its worst end (RSZ-9960) and took fewer steps, leaving 211 ends that miss.
+The unreachable port path also cut the repair short. Setup repair judged the target out of reach from its worst end and took fewer steps, leaving 211 ends that miss.
 
 The scan enable tree is built in placement, when the gates still stand beside their registers. The tree builder then moves the gates, so the test-enable pins of the front end's two data gates ended up about 100 um from the INVx2 that drives them, together with 15 flops of the queue. Case analysis holds ``scan_en`` at 0, and the timer prices no wire on a constant net, so the flow saw 126 ps there while the same net with its wires estimated shows 397 ps.
 
-Fix
----
+Fixes tried
+-----------
 
-The tree builder now copies every clock gate and puts a copy beside each group of its registers (``tools/pre_cts.tcl``). Each copy then drives its leaf buffers itself, the tree's latency falls from 516 to 551 ps to 441 to 470 ps, and the gates' enable paths and the launch and capture of the first pass share more of their clock paths. Setup repair behind the tree goes on to the ends within reach when the worst one is not (``tools/post_cts.tcl``). The repair stage then lifts the case analysis on ``scan_en`` and ``test_mode``, estimates their wires and repairs slew and load with a 20% margin before hold repair (``flow/repair.tcl``). It found 13 slew violations and mended them with 11 buffers and 10 resized cells.
+We had the tree builder copy every clock gate and put a copy beside each group of its registers. Each copy then drives its leaf buffers itself, the tree's latency falls from 516 to 551 ps to 441 to 470 ps, and the gates' enable paths and the launch and capture of the first pass share more of their clock paths. We also had setup repair behind the tree go on to the ends within reach when the worst one is not. For the scan enable, the repair stage now lifts the case analysis on ``scan_en`` and ``test_mode``, estimates their wires and repairs slew and load with a 20% margin before hold repair (``flow/repair.tcl``). It found 13 slew violations and mended them with 11 buffers and 10 resized cells.
 
 .. list-table::
    :header-rows: 1
@@ -43,19 +43,23 @@ The tree builder now copies every clock gate and puts a copy beside each group o
    * - gate copies, repair to the ends within reach
      - -20.9
      - -0.07
-     - 3
+     - 4
+   * - repair to the ends within reach and scan enable repair, no gate copies
+     - -65.8
+     - -0.27
+     - 8
    * - gate copies, then the tree evened out by the builder's own repair
      - -52.0
      - -3.00
      - -
-   * - the committed flow (gate copies, repair within reach, scan enable repair)
+   * - gate copies, repair within reach, scan enable repair (routed below)
      - -27.6
      - -0.13
      - 5
 
-Evening out the tree after it was built made it worse, so that was not kept. We also tried the register the plan asks for on the front end's input data gate: a flop loaded a cycle ahead when the next RE would be a kept pilot, with ``re_valid`` left out of the enable. The testbench passed all twelve runs with it, but the netlist placed at -100.7 ps (a pilot-buffer read into the window) against -2.1 ps, and with the same tree and repair it ended at -43.9 ps after repair. That is placement noise, not the change, but it was not kept for this run. With the gate copies the ``re_valid`` path meets with 23.3 ps to spare after repair.
+Without the gate copies the three port paths into gate enables and the set selection stay where they were (``re_valid`` -65.8 ps, ``est_ready`` -44.4 ps, ``use_max`` -46.7 ps), so the copies are what moves the figure. Evening out the tree after it was built made it worse, so that was not kept. We also tried the register the plan asks for on the front end's input data gate: a flop loaded a cycle ahead when the next RE would be a kept pilot, with ``re_valid`` left out of the enable. The testbench passed all twelve runs with it, but the netlist placed at -100.7 ps (a pilot-buffer read into the window) against -2.1 ps, and with the same tree and repair it ended at -43.9 ps after repair. That is placement noise, not the change, but it was not kept for this run. With the gate copies the ``re_valid`` path meets with 23.3 ps to spare after repair.
 
-The committed flow ran through detailed routing, the views and the GDS in 10 min 51 s:
+That flow ran through detailed routing, the views and the GDS in 10 min 51 s:
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +112,15 @@ The sign-off command's slack and electrical checks ran on this layout (``signoff
            fail pending/setup/func/SS: nothing fails under the pending row chest:slack:setup/func/SS: remove the row
    figures: period_ns=0.6779 setup_slack_ns=0.006735 hold_slack_ns=-0.00251
 
-Both rows were removed from signoff/pending, and the hold miss is listed in their place.
+Equivalence
+-----------
 
-Not checked in this run: the rest of the sign-off command's checks, the scan shift and reset checks on the routed netlist, and power and IR.
+The equivalence proof of this routed netlist (``make equiv`` on the views' netlist) ended without an answer after its 30 min budget, exit 2, with 30,492 registers left without a partner::
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+A netlist of the same flow on another placement ended the same way. The CI flow's routed netlist, without the copies, is proved in about 80 s. So the gate copies and the repair within reach were taken out of the flow again (``40f52a8``), and only the scan enable repair stays. The layout above was not handed on, and signoff/pending keeps the CI figures with a note of this one. Which of the two changes the checker cannot follow was not found out. The register names are unchanged, so the copied gates, whose clock nets now differ from register to register, are the likelier cause.
+
+The committed flow, the CI flow with the scan enable repair, has not been routed. Its repair stage gave -65.8 ps on the same placement (the row without gate copies above), with the scan enable's slew repaired as in the routed run.
+
+Not checked: the rest of the sign-off command's checks, the scan shift and reset checks on the routed netlist, and power and IR.

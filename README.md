@@ -2,7 +2,7 @@
 
 CHEST is the PDCCH DMRS channel estimator of an NR handset modem. It takes the REs of four receive antennas from the FFT, keeps the DMRS of every configured CORESET, descrambles them into least-squares pilots, picks one of 32 Wiener coefficient sets per CORESET and symbol from the pilots' autocorrelation, and filters the pilots into an estimate for every RE. A tracker averages the 4x4 noise covariance of each CORESET across monitoring occasions. The block is hardened flat on ASAP7 at 1.475 GHz with two filter lanes (`LANES = 2` in `chest_pkg`) and 15 SRAM macros.
 
-The design is **not signed off**. The full-size design goes from RTL through detailed routing with no router violation. Since the tree builder copies the clock gates, the sign-off command's slack check meets setup at the slow corner with +6.7 ps but misses hold by 2.5 ps on one input port, and the complete sign-off run, the power ratios and the IR check have not yet run on the routed design. See Status below.
+The design is **not signed off**. The full-size design goes from RTL through detailed routing in CI with no router violation, hold met at every corner and the routed netlist proved equal to the RTL, but it misses setup at the slow corner by 53.9 ps, and the complete sign-off run, the power ratios and the IR check have not yet run on the routed design. See Status below.
 
 ![Routed layout](doc/images/chest_layout.png)
 
@@ -14,8 +14,8 @@ Figures are from the CI run (`.ci/run`, 27 min) of commit `cb0b5f3` on a clean c
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock | 1.475 GHz (677.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | setup +6.7 ps by the sign-off command's slack check and -5.3 ps (one endpoint) by the flow, with the clock gates copied by the tree builder; typical +116.8 ps, fast +170.3 ps; placed -2.1 ps with ideal clocks (CI run of `cb0b5f3`: -53.9 ps by the flow, -43.3 ps at sign-off) | runs/clock-tree-gates.rst |
-| hold | 8 ps uncertainty, 50 ps at macro inputs | +7.0 ps slow, -0.6 ps typical, -6.8 ps fast by the flow, and -2.5 ps (typical) and -2.4 ps (fast) at sign-off, all on `re_frame[4]` into the front end's sideband register | runs/clock-tree-gates.rst |
+| core clock | 1.475 GHz (677.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | setup -53.9 ps (TNS -1.16 ns) by the flow and -43.3 ps (53 endpoints, -0.59 ns) by the sign-off command's slack check, led by the clock tree's skew; typical +84.5 ps, fast +145.0 ps; placed -2.1 ps with ideal clocks | runs/full-size-route.rst |
+| hold | 8 ps uncertainty, 50 ps at macro inputs | +8.1 ps slow, +4.6 ps typical, +0.7 ps fast | runs/full-size-route.rst |
 | cells | about 80,000; the flow stops above 110,000 | 102,181 at LANES = 2 (157,000 at 4 before the reductions) | runs/synthesis-trial.rst, runs/full-size-route.rst |
 | throughput | LANES/4 REs a cycle (500 estimates per kcycle at LANES = 2) | 500.00 (1000.00 at LANES = 4) | testbench run `workload` |
 | latency | last RE in to first estimate out at most 24 cycles | 22 (workload), 23 at most in any run | testbench runs |
@@ -38,9 +38,9 @@ Closed: the specification, interface and design review table (doc/); the referen
 
 Open, each listed in `signoff/pending` with its figure:
 
-- setup slack at the slow corner is met at sign-off (+6.7 ps), and the flow's own figure is -5.3 ps on one endpoint of the first pass (`flow_setup_slack`). Hold misses by 2.5 ps at sign-off and 6.8 ps in the flow on `re_frame[4]`, whose register the tree puts 40 ps after the mean arrival (`flow_hold_slack`, `chest:slack:hold/func/*`). The equivalence proof of the routed netlist with the copied clock gates is described in runs/clock-tree-gates.rst;
+- setup slack at the slow corner, -53.9 ps after routing; placement meets it within 2.1 ps, and the loss comes with the clock tree: `re_valid` into the front end's input clock gate near the root, and 74 ps of skew inside the first pass's set selection (`flow_setup_slack`). With the clock gates copied by the tree builder the same placement met setup at sign-off with +6.7 ps, but that routed netlist could not be proved equal to the RTL, so the copies are held back (runs/clock-tree-gates.rst);
 - single-track global-route overflow beside the state macro and over the FIFO macros, where the hold buffers for the macros' 50 ps input hold crowd; the detailed router clears it (`flow_global_overflow`);
-- `make signoff` from a clean checkout has not run, and the RTL is not frozen. A complete sign-off run of the CI layout had, when this was written, passed placement, size, grid, design, equiv, rtl, lvs, coverage, macros, bench, parasitics, corners and routing, and passed power, failed gatesim (every run from random start states: an unreset register reaches the estimates, `chest:gatesim:*`), IR (6.87% on VDD and 5.64% on VSS against 2.4%, worst at the FIFO macros, `chest:ir:drop/*`), slack (setup above) and electrical (two clock-gate test-enable pins on the `scan_en` tree at 0.3267 ns against 0.32 ns, since repaired in the flow: the worst slew is 0.248 ns on the layout of runs/clock-tree-gates.rst), structure and crossings (both since answered in signoff/chest.toml and passing when run alone); mutants, DRC and the rest had not reported when the session's runs ended (runs/full-size-route.rst);
+- `make signoff` from a clean checkout has not run, and the RTL is not frozen. A complete sign-off run of the CI layout had, when this was written, passed placement, size, grid, design, equiv, rtl, lvs, coverage, macros, bench, parasitics, corners and routing, and passed power, failed gatesim (every run from random start states: an unreset register reaches the estimates, `chest:gatesim:*`), IR (6.87% on VDD and 5.64% on VSS against 2.4%, worst at the FIFO macros, `chest:ir:drop/*`), slack (setup above), electrical (two clock-gate test-enable pins on the `scan_en` tree at 0.3267 ns against 0.32 ns, `chest:electrical:slew/*`), structure and crossings (both since answered in signoff/chest.toml and passing when run alone); mutants, DRC and the rest had not reported when the session's runs ended (runs/full-size-route.rst);
 - the power ratios and IR drop on the routed netlist have no figures yet. The testbench build around the routed netlist (with activity tracing) takes over 40 minutes and up to 20 GB, and its first run, on route-1, showed estimate mismatches although that netlist is proved equal to the RTL: with zero-delay clock trees the flops on later branches raced the earlier ones. Flops and macros now update 1 ps after their edge in that build, which has not been run again;
 - the first IR run (on the older trial layout) showed the standard-cell rows between the two FIFO macros fed through short rail segments (5% drop at idle); the M5 strap pitch of the grid must be halved or the channels aligned to the straps before the IR figures mean anything;
 - the clock tree hangs the root gates' enable flops on the leaves, not on the gate's input net as the plan says, because there their enable logic misses setup; the tree builder reports the pclk registers 34.5 ps apart against its 30 ps bound and passes it;
