@@ -38,7 +38,7 @@ Closed: the specification, interface and design review table (doc/); the referen
 
 Open, each listed in `signoff/pending` with its figure:
 
-- setup slack at the slow corner, -53.9 ps after routing; placement meets it within 2.1 ps, and the loss comes with the clock tree: `re_valid` into the front end's input clock gate near the root, and 74 ps of skew inside the first pass's set selection (`flow_setup_slack`);
+- setup slack at the slow corner, -53.9 ps after routing; placement meets it within 2.1 ps, and the loss comes with the clock tree: `re_valid` into the front end's input clock gate near the root, and 74 ps of skew inside the first pass's set selection (`flow_setup_slack`). With the clock gates copied by the tree builder the same placement met setup at sign-off with +6.7 ps, but that routed netlist could not be proved equal to the RTL, so the copies are held back (runs/clock-tree-gates.rst);
 - single-track global-route overflow beside the state macro and over the FIFO macros, where the hold buffers for the macros' 50 ps input hold crowd; the detailed router clears it (`flow_global_overflow`);
 - `make signoff` from a clean checkout has not run, and the RTL is not frozen. A complete sign-off run of the CI layout had, when this was written, passed placement, size, grid, design, equiv, rtl, lvs, coverage, macros, bench, parasitics, corners and routing, and passed power, failed gatesim (every run from random start states: an unreset register reaches the estimates, `chest:gatesim:*`), IR (6.87% on VDD and 5.64% on VSS against 2.4%, worst at the FIFO macros, `chest:ir:drop/*`), slack (setup above), electrical (two clock-gate test-enable pins on the `scan_en` tree at 0.3267 ns against 0.32 ns, `chest:electrical:slew/*`), structure and crossings (both since answered in signoff/chest.toml and passing when run alone); mutants, DRC and the rest had not reported when the session's runs ended (runs/full-size-route.rst);
 - the power ratios and IR drop on the routed netlist have no figures yet. The testbench build around the routed netlist (with activity tracing) takes over 40 minutes and up to 20 GB, and its first run, on route-1, showed estimate mismatches although that netlist is proved equal to the RTL: with zero-delay clock trees the flops on later branches raced the earlier ones. Flops and macros now update 1 ps after their edge in that build, which has not been run again;
