@@ -62,12 +62,15 @@ power: $(VIEWS_OUT)/chest.spef
 # Everything from a clean checkout: the flow to GDS and views, the sign-off
 # command, then the project's own checks. Each runs even if an earlier one
 # failed, and the target fails if any did.
+# The full sign-off run holds several netlist simulations at once, so it
+# takes fewer jobs than the layout has threads to stay within memory.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_SCRIPTS = check_floorplan check_layout check-slack equiv check-xreset check-xreset-netlist \
     check-scan-shift power
 
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$target EQUIV_NETLIST=$(VIEWS_OUT)/chest.v SCAN_NETLIST=$(VIEWS_OUT)/chest.v \
 	        XRESET_NETLIST=$(VIEWS_OUT)/chest.v || { echo "signoff: $$target failed"; status=1; }; \

@@ -32,8 +32,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Each register file draws about 8 mW on 234 um2, thirty times the density of
 # the logic, and the core straps reach it through a handful of V5 cuts at
 # 11.8 ohm each. Dense M5, M6 and M7 straps over the macro alone spread that
-# current over some hundred cuts a level.
-define_pdn_grid -name fifo -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# current over some hundred cuts a level. The grid keeps no halo beside the
+# macro, so that the core M5 straps next to it are kept.
+define_pdn_grid -name fifo -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {0.0 1.0 0.0 1.0}
 add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_stripe -grid fifo -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid fifo -layer M7 -width 0.544 -spacing 0.192 -pitch 2.7 -offset 0.6
