@@ -216,3 +216,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,519 (cells after fill, 70%)
      - `clock-tree-gates <clock-tree-gates.rst>`_
+   * - random-start, RTL runs from random initial values
+     - 29b0c92 and 94eb741
+     - RTL simulation, twelve runs from random seeds
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `random-start <random-start.rst>`_
