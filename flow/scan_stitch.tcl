@@ -63,7 +63,7 @@ proc is_logic {inst} {
 
 # Ports and flops in the fan-in of a data pin, up to a few gates deep. A
 # synchronizer's first stage sees the foreign signal there, behind at most its
-# reset gating.
+# reset gating. Buffers and inverters that placement adds count no depth.
 proc fanin_sources {iterm depth} {
     set sources {}
     set net [$iterm getNet]
@@ -80,6 +80,8 @@ proc fanin_sources {iterm depth} {
     set inst [$driver getInst]
     if {[is_flop $inst]} {
         lappend sources [list flop $inst]
+    } elseif {[is_repeater [$inst getMaster]]} {
+        lappend sources {*}[fanin_sources [$inst findITerm A] $depth]
     } elseif {$depth > 0 && [is_logic $inst]} {
         foreach input [$inst getITerms] {
             if {[[$input getMTerm] getIoType] eq "INPUT" && [[$input getMTerm] getSigType] eq "SIGNAL"} {
@@ -147,17 +149,28 @@ foreach inst [$block getInsts] {
 set grouped [dict create]
 set units [dict create clk {} pclk {}]
 foreach clock {clk pclk} {
+    # Flops that sample the other clock come first, because a port reset also
+    # reaches ordinary flops through the test-mode reset bypass.
+    set foreign {}
+    set reset_port {}
     foreach inst [dict get $domain $clock] {
         set first 0
         foreach source [fanin_sources [$inst findITerm D] 3] {
             lassign $source kind object
-            if {$kind eq "port" && $object in {rst_n presetn}} {
-                set first 1
-            } elseif {$kind eq "flop" && [dict get $flop_clock [$object getName]] ne $clock} {
+            if {$kind eq "flop" && [dict get $flop_clock [$object getName]] ne $clock} {
+                set first 2
+            } elseif {$kind eq "port" && $object in {rst_n presetn} && $first == 0} {
                 set first 1
             }
         }
-        if {!$first || [dict exists $grouped [$inst getName]]} {
+        if {$first == 2} {
+            lappend foreign $inst
+        } elseif {$first == 1} {
+            lappend reset_port $inst
+        }
+    }
+    foreach inst [concat $foreign $reset_port] {
+        if {[dict exists $grouped [$inst getName]]} {
             continue
         }
         set group [list $inst]
