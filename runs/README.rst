@@ -226,3 +226,23 @@ One row a run that decided something. Figures come from the run's own reports; a
      - -
      - -
      - `random-start <random-start.rst>`_
+   * - make-signoff-1, make signoff from a clean clone, stopped during the full sign-off run
+     - 12daf78
+     - GDS and views; sign-off checks up to rtl
+     - -25.5 (flow), -20.1 (sign-off)
+     - -0.22
+     - +2.7 (fast)
+     - 35 tracks on 35 gcell edges
+     - 0
+     - -
+     - `make-signoff-1 <make-signoff-1.rst>`_
+   * - ci-2, CI run on a clean clone
+     - 29dbcf2
+     - views, equivalence; sign-off crossings and rebuilt on its layout
+     - -45.7
+     - -0.32
+     - +1.7 (fast)
+     - 20 tracks on 19 gcell edges
+     - 0
+     - -
+     - `make-signoff-1 <make-signoff-1.rst>`_
