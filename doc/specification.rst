@@ -337,7 +337,7 @@ The north edge carries, west to east, ``cov_*``, ``est_*`` and ``re_*``, the ord
 Power grid
 ----------
 
-The grid ends in an M8 and M9 mesh fed from a bump array on a 50 um pitch over the block, VDD and VSS alternating as a checkerboard, each bump modelled as the feed points on its rail's M9 straps under a 25 um pad. Straps below M8 stay sparse to leave signal tracks. The specification's static drop is 3% a rail at 1.25 times full-load power. Because static drop scales with current, that is 2.4% at the workload's own power, which is the limit that sign-off applies. Macro power for the drop is, when enabled every cycle, 3.0 mW for a 256x128, 1.8 mW for a 256x64, 2.5 mW for the 64x256 and 1.2 mW for a 64x64 register file, and a tenth of that otherwise, weighted by the enable duty that the workload shows.
+The grid ends in an M8 and M9 mesh fed from a bump array on a 50 um pitch over the block, VDD and VSS alternating as a checkerboard, each bump modelled as the feed points on its rail's M9 straps under a 25 um pad. Straps below M8 stay sparse to leave signal tracks: M5 and M6 at a 5.4 um pitch and M7 at 10.8 um take 7 to 12% of their layers' tracks, while M8 and M9 carry 1.4 um straps at 5 um. The FIFO macros get a denser grid of their own from their M4 rails to M8, because their Liberty views give each about 8 mW on 234 um2, thirty times the density of the logic. The specification's static drop is 3% a rail at 1.25 times full-load power. Because static drop scales with current, that is 2.4% at the workload's own power, which is the limit that sign-off applies. Macro power for the drop is, when enabled every cycle, 3.0 mW for a 256x128, 1.8 mW for a 256x64, 2.5 mW for the 64x256 and 1.2 mW for a 64x64 register file, and a tenth of that otherwise, weighted by the enable duty that the workload shows.
 
 Power scenarios
 ---------------
