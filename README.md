@@ -2,7 +2,7 @@
 
 CHEST is the PDCCH DMRS channel estimator of an NR handset modem. It takes the REs of four receive antennas from the FFT, keeps the DMRS of every configured CORESET, descrambles them into least-squares pilots, picks one of 32 Wiener coefficient sets per CORESET and symbol from the pilots' autocorrelation, and filters the pilots into an estimate for every RE. A tracker averages the 4x4 noise covariance of each CORESET across monitoring occasions. The block is hardened flat on ASAP7 at 1.475 GHz with two filter lanes (`LANES = 2` in `chest_pkg`) and 15 SRAM macros.
 
-The design is **not signed off**. The full-size design goes from RTL through detailed routing in CI with no router violation, hold met at every corner and the routed netlist proved equal to the RTL. It misses setup at the slow corner by 20 to 46 ps, depending on the run, and the sign-off drop on VDD by 0.2 points. The power ratios have not been measured on the routed netlist. See Status below.
+The design is **not signed off**. The full-size design goes from RTL through detailed routing in CI with no router violation, hold met at every corner and the routed netlist proved equal to the RTL. It misses setup at the slow corner by 20 to 46 ps, depending on the run. The power ratios have not been measured on the routed netlist. See Status below.
 
 The RTL is frozen at `94eb741`. The frozen netlist synthesizes to 101,527 cells, and 63% starting utilization gives a core of 276.21 x 184.14 um in a die of 280.53 x 188.46 um. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -34,7 +34,7 @@ Figures name their run. "CI" is the CI run (`.ci/run`, 31 min) of commit `29dbcf
 | scan | 16 chains (14 on clk, 2 on pclk), shifted through on the routed netlist | 16 of 16 shifted on the routed netlist of the CI run of `cb0b5f3`; not run again since the stitch fix | `make check-scan-shift` |
 | reset | no control output unknown after reset, four-state | 835 checks pass on the routed netlist of the CI run of `cb0b5f3`; not run again | `make check-xreset-netlist` |
 | idle and one-carrier power | at most 15% and 40% of full load | not measured on the routed netlist | scripts/power_scenarios.sh |
-| static IR drop | at most 3% a rail at 1.25 times each run's power | sign-off drop from the bumps 2.59% (VDD) and 1.55% (VSS) at the workload's power against 2.4%, on the denser grid before the FIFO halo change (runs/power-grid.rst); the project's three-scenario script has not run on the routed design | sign-off ir check |
+| static IR drop | at most 3% a rail at 1.25 times each run's power | sign-off drop from the bumps 1.86% (VDD, 13.0 mV) and 2.35% (VSS, 16.4 mV) at the workload's power against 2.4% (2.59% on VDD before the FIFO halo change, runs/power-grid.rst); the project's three-scenario script has not run on the routed design | sign-off ir check, make signoff |
 
 ## Status
 
@@ -44,8 +44,7 @@ Open, each listed in `signoff/pending` with its figure:
 
 - setup slack at the slow corner, -20.1 ps at sign-off and -25.5 to -45.7 ps in the flow. Placement meets it, and the loss comes with the clock tree, which hangs a subtree behind each clock gate: `noise_scaled` in the first pass's set selection sits behind a second-level gate and its capture register does not. Copying the gates to their register groups met setup at sign-off (+6.7 ps), but that routed netlist could not be proved equal to the RTL, so the copies are held back (runs/clock-tree-gates.rst). The input register's gate enable still comes from `re_valid`, and the output stages' from `est_ready` and `cov_ready`;
 - global-route overflow of 20 tracks beside the state macro and over the FIFO macros, where the macros' hold buffers and the FIFO grid crowd; the detailed router clears it (`flow_global_overflow`);
-- the sign-off drop on VDD, 2.59% against 2.4% with the denser grid, where a core M5 pair fell in the halo of the FIFO grid. The halo has been removed (`12daf78`), and the drop has not been measured since (`chest:ir:drop/*`);
-- `make signoff` from a clean checkout ran at `12daf78` and was stopped before it ended. The checks that reported passed (size, placement, structure, design, grid, lvs, equiv, parasitics, corners, coverage) or are answered since (rebuilt: the bump file copied again; crossings: the scan stitch; electrical: the slew row removed), except slack. Gate-level simulation, power, IR, DRC, mutants, the RTL comparison, routing and the project's own scripts on that layout did not report (runs/make-signoff-1.rst). The gate-level runs are therefore still listed (`chest:gatesim:*`);
+- `make signoff` from a clean checkout ran at `12daf78` and was stopped before it ended. The checks that reported passed (size, placement, structure, design, grid, lvs, equiv, parasitics, corners, coverage, rtl, bench, power, routing, macros, and ir at 1.86% and 2.35%) or are answered since (rebuilt: the bump file copied again; crossings: the scan stitch; electrical: the slew row removed), except slack. Gate-level simulation, DRC, mutants, the late checks and the project's own scripts on that layout did not report (runs/make-signoff-1.rst). The gate-level runs are therefore still listed (`chest:gatesim:*`);
 - the power ratios and the three-scenario IR drop on the routed netlist have no figures yet. The testbench build around the routed netlist takes over 40 minutes and up to 20 GB;
 - the clock tree hangs the root gates' enable flops on the leaves, not on the gate's input net as the plan says, because there their enable logic misses setup;
 - nine reads in the sequencer, front end, window and tracker can index past the end of an array, where simulation gives x and the netlist any value; the equivalence job therefore takes the RTL's x as a don't-care;
