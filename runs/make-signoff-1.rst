@@ -60,7 +60,7 @@ Each failure was answered on main:
 * rebuilt: the pilot buffer's reset changed the netlist and with it the die (280.53 um wide, from 280.58), so the committed bump feed points were copied again from the floorplan (``58e708e``). The rebuilt check passes on the CI layout of ``29dbcf2``.
 * crossings: a status synchronizer's first stage ended scan chain 14. The stitch's synchronizer search stopped at buffers that placement had added, and the port reset seen through the test-mode bypass made the second stage a group head of its own. Repeaters now cost no depth, and flops that sample the other clock form their groups first (``29dbcf2``). The crossings check passes 7 of 7 on the CI layout of ``29dbcf2``.
 * electrical: the scan_en tree's slew is met in both modes, so the pending row was removed.
-* ir: the drop from the 180 bump feed points a rail is 1.86% on VDD (13.0 mV) and 2.35% on VSS (16.4 mV) against 2.4% with the FIFO grid's side halo removed, so the pending row was removed. The VSS margin is small.
+* ir: the drop from the 180 bump feed points a rail is 1.86% on VDD (13.0 mV) and 2.35% on VSS (16.4 mV) against 2.4% with the FIFO grid's side halo removed, so the pending row was removed. The VSS margin is small. The run used the bump file committed at ``12daf78``, whose points lie 0.027 um west of those of this netlist's floorplan (the file since copied again), so the figure is of that file.
 * slack: the remaining miss stays listed with its figure.
 
 Not run or not reported: gate-level simulation, DRC, mutants (which pass in CI on ``29dbcf2``), clocks, SDC and the other late checks of the full run, and the project's own scripts on this layout (floorplan and layout checks, slack check, equivalence, four-state reset, scan shift, power ratios and IR drop). A complete ``make signoff`` remains to be run.
