@@ -1,5 +1,6 @@
 # Static IR drop of the final layout for each power scenario, fed from the bump feed points
 
+set start [clock seconds]
 set platform $::env(PLATFORM_DIR)
 set out $::env(IR_OUT)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -97,7 +98,7 @@ foreach scenario $::env(IR_SCENARIOS) {
         set macro_total [expr {$macro_total + $power_mw}]
         set_pdnsim_inst_power -inst [$db_inst getName] -power [expr {$power_mw * 1e-3}]
     }
-    puts [format "ir: %s macros %.3f mW" $scenario $macro_total]
+    puts [format "ir: %s macros %.3f mW at %d s" $scenario $macro_total [expr {[clock seconds] - $start}]]
     foreach net_name {VDD VSS} {
         set voltages $out/$scenario.$net_name.voltage.csv
         analyze_power_grid -net $net_name -source_type FULL -voltage_file $voltages

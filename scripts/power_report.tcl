@@ -1,5 +1,6 @@
 # Standard-cell power of the final layout at the typical corner, one line a scenario
 
+set start [clock seconds]
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -30,6 +31,7 @@ foreach scenario $::env(POWER_SCENARIOS) {
         error "power_report.tcl: $saif is missing"
     }
     read_saif -scope TOP/chest_tb/dut $saif
+    report_activity_annotation
     set text [sta::redirect_string_begin; report_power; sta::redirect_string_end]
     set file [open $::env(POWER_OUT)/$scenario.power.txt w]
     puts $file $text
@@ -51,3 +53,4 @@ foreach scenario $::env(POWER_SCENARIOS) {
         [expr {$macro_w * 1e3}] [expr {($total_w - $macro_w) * 1e3}]]
 }
 close $report
+puts "power: [expr {[clock seconds] - $start}] s"

@@ -74,31 +74,19 @@ EOF
 done
 cat "$platform"/verilog/stdcell/empty.v >> "$cells"
 
-# Flops and macros update 1 ps after their clock edge. The netlist's clock
-# tree and gates have no delay here, so without it a flop on a later branch
-# of the tree could sample data that an earlier branch already changed.
-sed -i -E 's/^(\s+[A-Za-z_][A-Za-z0-9_]*) <= /\1 <= #1 /' "$cells"
-delayed=$out/macros
-mkdir -p "$delayed"
-
 # Bench files and macro models from the project's own lists
-files=$(python3 - <<'EOF'
+files=$(python3 - <<'PYTHON'
 import json, tomllib
 design = json.load(open("design.json"))
 config = tomllib.load(open("signoff/chest.toml", "rb"))
 models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
 packages = [name for name in design["files"] if name.endswith("_pkg.sv")]
 print(" ".join(models + packages + list(design["bench"]["files"])))
-EOF
+PYTHON
 )
-# macro models with the same 1 ps update
-for model in $(echo "$files" | tr ' ' '\n' | grep '^macros/'); do
-  sed -E 's/^(\s+[A-Za-z_][A-Za-z0-9_\[\]]*) <= /\1 <= #1 /' "$model" > "$delayed/$(basename "$model")"
-  files=$(echo "$files" | sed "s|$model|$delayed/$(basename "$model")|")
-done
 
 echo "build the netlist bench in $out/obj"
-if ! verilator --cc --exe --build --timing --trace-saif -Wno-fatal --x-initial unique --x-assign unique \
+if ! verilator --cc --exe --build --timing --trace-saif --trace-underscore -Wno-fatal --x-initial unique --x-assign unique \
     --timescale 1ps/1fs --top-module chest_tb -Mdir "$out/obj" -j "$jobs" \
     scripts/power/public.vlt scripts/power/activity_main.cpp \
     $files "$netlist" -v "$cells" > "$out/build.log" 2>&1; then
@@ -107,23 +95,33 @@ if ! verilator --cc --exe --build --timing --trace-saif -Wno-fatal --x-initial u
   exit 1
 fi
 
-# Activity of each scenario's run
+# Activity of each scenario's run, the three side by side
+declare -A runs
 for scenario in $scenarios; do
   arguments=("+test=$scenario" "+saif=$out/$scenario.saif" "+period_ns=0.6779" "+verilator+rand+reset+2")
   if [ -n "$cases" ]; then
     arguments+=("+cases=$cases")
   fi
-  if ! timeout 7200 "$out/obj/Vchest_tb" "${arguments[@]}" > "$out/$scenario.log" 2>&1 \
+  rm -f "$out/$scenario.saif"
+  timeout 7200 "$out/obj/Vchest_tb" "${arguments[@]}" > "$out/$scenario.log" 2>&1 &
+  runs[$scenario]=$!
+done
+failed=0
+for scenario in $scenarios; do
+  if ! wait "${runs[$scenario]}" \
       || [ "$(grep -v -E '^- |^$' "$out/$scenario.log" | tail -n 1)" != "BENCH PASS" ]; then
     echo "FAIL  run $scenario on the netlist, see $out/$scenario.log"
-    exit 1
-  fi
-  if [ ! -s "$out/$scenario.saif" ]; then
+    failed=1
+  elif [ ! -s "$out/$scenario.saif" ]; then
     echo "FAIL  run $scenario wrote no activity"
-    exit 1
+    failed=1
+  else
+    echo "run $scenario passed: $(grep -m 1 '^FIGURE cycles' "$out/$scenario.log")"
   fi
-  echo "run $scenario passed"
 done
+if [ "$failed" -ne 0 ]; then
+  exit 1
+fi
 
 # Power at the typical corner
 libs="$libs $(ls "$platform"/lib/NLDM/{fakeram_256x128,fakeram_256x64,fakeram7_64x256,fakeregfile_64x64}.lib)"
