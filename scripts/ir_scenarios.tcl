@@ -65,14 +65,14 @@ foreach net_name {VDD VSS} {
         odb::dbBox_create $bpin $m9 [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
         $bpin setPlacementStatus FIRM
     }
-    puts "ir: $net_name fed at [llength [dict get $sources $net_name]] points"
+    puts "ir: $net_name fed at [expr {[llength [dict get $sources $net_name]] / 3}] points"
 }
 
 # Macro power: the figure when enabled, a tenth of it otherwise, by the enable duty of the run.
 set enabled_mw {fakeram_256x128 3.0 fakeram_256x64 1.8 fakeram7_64x256 2.5 fakeregfile_64x64 1.2}
 set enable_pins {fakeram_256x128 {ce_in} fakeram_256x64 {ce_in} fakeram7_64x256 {ce_in} fakeregfile_64x64 {wen_in ren_in}}
 
-set report [open $out/ir.txt w]
+set report [open $::env(IR_REPORT) w]
 puts $report "# scenario net worst_drop_mv worst_drop_pct"
 set supply $::env(IR_SUPPLY)
 foreach scenario $::env(IR_SCENARIOS) {

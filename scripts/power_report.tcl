@@ -32,7 +32,7 @@ foreach scenario $::env(POWER_SCENARIOS) {
     }
     read_saif -scope TOP/chest_tb/dut $saif
     report_activity_annotation
-    set text [sta::redirect_string_begin; report_power; sta::redirect_string_end]
+    set text [sta::redirect_string_begin; report_power -digits 6; sta::redirect_string_end]
     set file [open $::env(POWER_OUT)/$scenario.power.txt w]
     puts $file $text
     close $file

@@ -96,9 +96,16 @@ if ! verilator --cc --exe --build --timing --trace-saif --trace-underscore -Wno-
 fi
 
 # Activity of each scenario's run, the three side by side
+# Recording activity slows the netlist run about fifteen times, and the full
+# load has 160,000 cycles, so its activity is taken from a window of its steady
+# state, once every carrier is streaming. The other two are recorded whole.
+workload_window="+saif_skip=10000 +saif_cycles=30000"
 declare -A runs
 for scenario in $scenarios; do
   arguments=("+test=$scenario" "+saif=$out/$scenario.saif" "+period_ns=0.6779" "+verilator+rand+reset+2")
+  if [ "$scenario" = workload ]; then
+    arguments+=($workload_window)
+  fi
   if [ -n "$cases" ]; then
     arguments+=("+cases=$cases")
   fi
@@ -123,15 +130,44 @@ if [ "$failed" -ne 0 ]; then
   exit 1
 fi
 
-# Power at the typical corner
+# Power at the typical corner, and the static drop of each run at its own
+# power, all side by side
 libs="$libs $(ls "$platform"/lib/NLDM/{fakeram_256x128,fakeram_256x64,fakeram7_64x256,fakeregfile_64x64}.lib)"
-if ! PLATFORM_DIR=$platform POWER_LIBS="$libs" POWER_DEF=$def POWER_SPEF=$spef POWER_OUT=$out \
+PLATFORM_DIR=$platform POWER_LIBS="$libs" POWER_DEF=$def POWER_SPEF=$spef POWER_OUT=$out \
     POWER_SCENARIOS="$scenarios" SDC=constraints/chest.sdc \
-    openroad -no_init -no_splash -exit scripts/power_report.tcl > "$out/power.log" 2>&1; then
+    openroad -no_init -no_splash -exit scripts/power_report.tcl > "$out/power.log" 2>&1 &
+power_job=$!
+supply=0.7
+declare -A drops
+for scenario in $scenarios; do
+  rm -f "$out/ir.$scenario.txt"
+  PLATFORM_DIR=$platform IR_LIBS="$libs" IR_DEF=$def IR_SPEF=$spef IR_OUT=$out IR_BUMPS=$bumps \
+      IR_SCENARIOS=$scenario IR_REPORT="$out/ir.$scenario.txt" IR_SUPPLY=$supply SDC=constraints/chest.sdc \
+      openroad -no_init -no_splash -exit scripts/ir_scenarios.tcl > "$out/ir.$scenario.log" 2>&1 &
+  drops[$scenario]=$!
+done
+failed=0
+if ! wait "$power_job"; then
   tail -20 "$out/power.log"
   echo "FAIL  power analysis, see $out/power.log"
+  failed=1
+fi
+for scenario in $scenarios; do
+  if ! wait "${drops[$scenario]}"; then
+    tail -20 "$out/ir.$scenario.log"
+    echo "FAIL  IR analysis of $scenario, see $out/ir.$scenario.log"
+    failed=1
+  fi
+done
+if [ "$failed" -ne 0 ]; then
   exit 1
 fi
+{
+  echo "# scenario net worst_drop_mv worst_drop_pct"
+  for scenario in $scenarios; do
+    grep -v '^#' "$out/ir.$scenario.txt" || true
+  done
+} > "$out/ir.txt"
 
 status=0
 # Ratios of standard-cell power against full load
@@ -155,16 +191,8 @@ awk -v idle_limit="$idle_limit" -v carrier_limit="$carrier_limit" '
     exit status
   }' "$out/power.txt" | tee "$out/ratios.txt" || status=1
 
-# Static drop of each run at its own power, then scaled by 1.25: the grid is
-# linear and every load is a constant current, so the drop scales exactly.
-supply=0.7
-if ! PLATFORM_DIR=$platform IR_LIBS="$libs" IR_DEF=$def IR_SPEF=$spef IR_OUT=$out IR_BUMPS=$bumps \
-    IR_SCENARIOS="$scenarios" IR_SUPPLY=$supply SDC=constraints/chest.sdc \
-    openroad -no_init -no_splash -exit scripts/ir_scenarios.tcl > "$out/ir.log" 2>&1; then
-  tail -20 "$out/ir.log"
-  echo "FAIL  IR analysis, see $out/ir.log"
-  exit 1
-fi
+# Static drop of each run scaled by 1.25: the grid is linear and every load is
+# a constant current, so the drop scales exactly.
 awk -v limit="$drop_limit" '
   /^#/ { next }
   NF != 4 { print "FAIL  unparsed line: " $0; bad = 1; next }

@@ -2,6 +2,8 @@
 //
 // Dumping starts at the first clock edge on which the block accepts an RE, so
 // the configuration at the start of a run does not dilute its power.
+// +saif_skip=N moves the start N clk cycles later, and +saif_cycles=N ends the
+// dump after N cycles while the run goes on to its end untraced.
 
 #include <memory>
 #include <string>
@@ -24,10 +26,23 @@ int main(int argc, char** argv) {
         return 2;
     }
 
+    // Each match is copied at once, since the next one reuses its buffer.
+    const std::string skip_text = context->commandArgsPlusMatch("saif_skip=");
+    const std::string cycles_text = context->commandArgsPlusMatch("saif_cycles=");
+    const long skip = skip_text.empty() ? 0 : std::stol(skip_text.substr(11));
+    const long cycles = cycles_text.empty() ? 0 : std::stol(cycles_text.substr(13));
+    if (skip < 0 || cycles < 0) {
+        VL_PRINTF("ERROR activity_main: +saif_skip and +saif_cycles must not be negative\n");
+        return 2;
+    }
+
     auto trace = std::make_unique<VerilatedSaifC>();
     top->trace(trace.get(), 99);
+    bool started = false;
     bool dumping = false;
+    bool dumped = false;
     bool clock_before = false;
+    long edges = 0;
 
     // bench signals, public by scripts/power/public.vlt
     const VerilatedScope* bench = context->scopeFind("TOP.chest_tb");
@@ -49,13 +64,27 @@ int main(int argc, char** argv) {
     while (!context->gotFinish()) {
         top->eval();
         bool clock = *signals[0];
-        if (!dumping && clock && !clock_before && *signals[1] && *signals[2]) {
+        bool rising = clock && !clock_before;
+        clock_before = clock;
+        if (!started && rising && *signals[1] && *signals[2]) {
+            started = true;
+        }
+        if (started && rising) {
+            edges++;
+        }
+        if (started && !dumped && !dumping && edges > skip) {
             trace->open(path.c_str());
             dumping = true;
+            VL_PRINTF("activity from %lu ps\n", static_cast<unsigned long>(context->time()));
         }
-        clock_before = clock;
         if (dumping) {
             trace->dump(context->time());
+            if (cycles > 0 && rising && edges > skip + cycles) {
+                trace->close();
+                dumping = false;
+                dumped = true;
+                VL_PRINTF("activity to %lu ps, %ld cycles\n", static_cast<unsigned long>(context->time()), cycles);
+            }
         }
         if (!top->eventsPending()) {
             break;
@@ -66,6 +95,9 @@ int main(int argc, char** argv) {
     top->final();
     if (dumping) {
         trace->close();
+    } else if (!dumped) {
+        VL_PRINTF("ERROR activity_main: the run ended before its activity window began\n");
+        return 2;
     }
     return 0;
 }
