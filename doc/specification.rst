@@ -369,3 +369,5 @@ Ratios use the standard-cell power of the routed netlist at the typical corner, 
      - 15% of full load
 
 The idle run keeps the REs of four carriers arriving, because the FFT does not stop in a slot without an occasion. It is therefore harder than idle with a silent input.
+
+The activity comes from the three testbench runs on the routed netlist, with zero-delay cell models built from the typical Liberty files. The simulator settles the clock tree before any register updates, so no delay is needed on the registers, and each run must still pass every check of the testbench. Activity is recorded for every net from the first clock edge on which the block accepts an RE to the end of the run, so the configuration at the start does not dilute it. Recording slows the netlist run about fifteen times, so the full-load run, which has 160,000 cycles, is recorded over a window of 30,000 cycles that starts 10,000 cycles after its first RE, once all four carriers are streaming. The run then goes on to its end and its checks without recording. Power is then read at the typical corner from the routed layout's parasitics, and the macros, which the ratios leave out, are taken off the total. For the static drop each run's macro power follows the enable duty that its own activity shows, in the same way as for the workload.
