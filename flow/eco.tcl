@@ -15,8 +15,8 @@ read_sdc $::env(SDC)
 source $flow_dir/rc.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 
-# Cells of the paths that miss setup at the slow corner, without registers,
-# clock gates and macros.
+# Cells of the paths that miss, without synchronizers, clock gates and macros.
+# Scan registers are included, since an SLVT register launches earlier.
 proc path_cells {delay corner} {
     set cells [dict create]
     foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 200 \
@@ -28,7 +28,7 @@ proc path_cells {delay corner} {
             }
             set cell [get_property $pin instance]
             set master [get_property [get_property $cell liberty_cell] name]
-            if {[regexp {^(SDF|DFF|ICG|fake)} $master]} {
+            if {[regexp {^(DFF|ICG|fake)} $master]} {
                 continue
             }
             dict set cells [get_full_name $cell] $cell
@@ -49,14 +49,19 @@ proc cell_outline {} {
 # The few ends left short after routing run through adder rows and hold
 # buffers of the regular and low thresholds. An SLVT cell has the same
 # footprint, pins and routes, so the swap needs no new routing. A swap that
-# breaks hold at the fast corner is taken back.
+# breaks hold at the fast corner is taken back and not tried again, and the
+# next round goes on with the other cells of the paths that still miss.
 set outline [cell_outline]
 report_worst_slack -max -digits 1
 set swapped [dict create]
-set eco_rounds 3
+set held [dict create]
+set eco_rounds 4
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set changed 0
     dict for {name cell} [path_cells max slow] {
+        if {[dict exists $held $name]} {
+            continue
+        }
         set master [get_property [get_property $cell liberty_cell] name]
         if {![regsub {_(R|L)$} $master _SL faster]} {
             continue
@@ -65,14 +70,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         dict set swapped $name [list $cell $master]
         incr changed
     }
+    dict for {name cell} [path_cells min fast] {
+        if {[dict exists $swapped $name]} {
+            replace_cell $cell [lindex [dict get $swapped $name] 1]
+            dict unset swapped $name
+            dict set held $name 1
+        }
+    }
+    puts "eco.tcl: round $round, $changed swaps, [dict size $held] taken back in all"
+    report_worst_slack -max -digits 1
     if {$changed == 0} {
         break
-    }
-}
-dict for {name cell} [path_cells min fast] {
-    if {[dict exists $swapped $name]} {
-        replace_cell $cell [lindex [dict get $swapped $name] 1]
-        dict unset swapped $name
     }
 }
 

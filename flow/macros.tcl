@@ -127,9 +127,15 @@ place_fixed $inst $x [expr {$band_top - $height}] MY
 set state_box [list [expr {$x + $width}] [expr {$band_top - $height}] [expr {$x + $width + $state_channel}] $band_top]
 
 # FIFO macros as a facing pair under the estimate pins
+# The rows of the channel between them are short, and their rails reach the
+# grid only where an M5 strap pair crosses them. The channel is therefore
+# centred between two strap pairs, the nearest such place to the pins, so that
+# each rail is fed at both ends.
 set width [expr {double([[[lindex $fifo 0] getMaster] getWidth]) / $dbu}]
 set height [expr {double([[[lindex $fifo 0] getMaster] getHeight]) / $dbu}]
-set x [expr {[pins_center est_] - $width - $fifo_channel / 2}]
+set straps_x0 [expr {$core_x0 + $strap_offset + ($strap_width + $strap_spacing) / 2 + $strap_pitch / 2}]
+set center [expr {$straps_x0 + $strap_pitch * round(([pins_center est_] - $straps_x0) / $strap_pitch)}]
+set x [expr {$center - $width - $fifo_channel / 2}]
 place_fixed [lindex $fifo 0] $x [expr {$band_top - $height}] MY
 place_fixed [lindex $fifo 1] [expr {$x + $width + $fifo_channel}] [expr {$band_top - $height}] R0
 
@@ -156,5 +162,5 @@ for {set pair 1} {$pair < $column_pairs} {incr pair} {
 # The state macro's 500-odd pins lie on one 47 um edge, and cells in front of
 # it crowd their access, so a strip there is kept like a channel.
 create_blockage -region $state_box -soft
-set x [expr {[pins_center est_] - $fifo_channel / 2}]
+set x [expr {$center - $fifo_channel / 2}]
 create_blockage -region [list $x [expr {$band_top - $height}] [expr {$x + $fifo_channel}] $band_top] -soft

@@ -24,7 +24,7 @@ set pair_gap 0.216
 set north_band 30.0
 set state_macro_margin 10.8
 set state_channel 8.0
-set fifo_channel 8.0
+set fifo_channel 8.64
 
 # macro keep-outs
 set macro_halo_x 1.08
@@ -42,6 +42,10 @@ set clock_bottom_layer M4
 # power grid
 set bump_pitch 50.0
 set bump_pad 25.0
+set strap_pitch 5.4
+set strap_offset 2.7
+set strap_width 0.12
+set strap_spacing 0.072
 
 # taps and placement
 set tap_distance 25
