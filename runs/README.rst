@@ -306,3 +306,33 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,643
      - `gate-copies-eco <gate-copies-eco.rst>`_
+   * - make-signoff-3, make signoff on a clean clone
+     - 5b14b60
+     - full sign-off run (28 passed; ir failed at 2.51%, record lacked five figures) and the project's checks; the power step was stopped
+     - +0.1 flow, +1.1 sign-off
+     - 0
+     - +3.5 flow, +2.8 sign-off (fast)
+     - 22 tracks on 21 gcell edges
+     - 0
+     - 35,643
+     - `make-signoff-3 <make-signoff-3.rst>`_
+   * - fifo-1, FIFO channel between strap pairs, ECO rounds
+     - 71b2763
+     - views, equivalence; sign-off slack, electrical, equiv, rtl, structure, grid, ir, placement, routing pass; power runs on the netlist
+     - +0.1 flow, +4.4 sign-off
+     - 0
+     - +2.2 flow, +5.3 sign-off (fast)
+     - 51 tracks on 50 gcell edges
+     - 0
+     - 35,579
+     - `make-signoff-3 <make-signoff-3.rst>`_, `power-scenarios <power-scenarios.rst>`_
+   * - ci-4, CI run on a clean clone
+     - 71b2763
+     - views, ECO, equivalence
+     - +0.1
+     - 0
+     - +2.2 (fast)
+     - 51 tracks on 50 gcell edges
+     - 0
+     - 35,579
+     - `make-signoff-3 <make-signoff-3.rst>`_

@@ -2,54 +2,56 @@
 
 CHEST is the PDCCH DMRS channel estimator of an NR handset modem. It takes the REs of four receive antennas from the FFT, keeps the DMRS of every configured CORESET, descrambles them into least-squares pilots, picks one of 32 Wiener coefficient sets per CORESET and symbol from the pilots' autocorrelation, and filters the pilots into an estimate for every RE. A tracker averages the 4x4 noise covariance of each CORESET across monitoring occasions. The block is hardened flat on ASAP7 at 1.475 GHz with two filter lanes (`LANES = 2` in `chest_pkg`) and 15 SRAM macros.
 
-The design is **not signed off**. In the layout flow of this commit, setup and hold are met at every corner and mode, both in the flow and at sign-off, the router leaves no violation, and the routed netlist is proved equal to the RTL. A complete sign-off run of the earlier flow passed 26 checks. What stays open is listed under Status below.
+The design is **not signed off**. In the layout flow of this commit, setup and hold are met at every corner and mode, both in the flow and at sign-off, the static drop is met, the router leaves no violation, and the routed netlist is proved equal to the RTL. A complete `make signoff` of the previous layout passed 28 sign-off checks and failed the static drop, which this commit's floorplan mends. The one-carrier power ratio misses its bound. What stays open is listed under Status below.
 
 The RTL is frozen at `94eb741`. The frozen netlist synthesizes to 101,527 cells, and 63% starting utilization gives a core of 276.21 x 184.14 um in a die of 280.53 x 188.46 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 ![Routed layout](doc/images/chest_layout.png)
 
-The picture is the routed layout of run gates-4 (runs/gate-copies-eco.rst), drawn by scripts/layout_picture.tcl. The eight pilot-buffer macros and the two coefficient stacks stand in facing pairs along the south edge, the covariance state macro and the two FIFO macros in the middle band. The stream pins are on the north edge, and APB, test, clocks and resets on the west edge.
+The picture is the routed layout of run fifo-1 (runs/make-signoff-3.rst), drawn by scripts/layout_picture.tcl. The eight pilot-buffer macros and the two coefficient stacks stand in facing pairs along the south edge, the covariance state macro and the two FIFO macros in the middle band. The stream pins are on the north edge, and APB, test, clocks and resets on the west edge.
 
 ## Targets and results
 
-Figures name their run. "gates-4" is the flow of this commit's layout scripts, run on the CI placement with `make ci-flow THREADS=8`, followed by the sign-off command's slack, electrical, equiv, rtl and structure checks on its layout (runs/gate-copies-eco.rst). "make signoff" is the complete `make signoff` of commit `f94b29b` from a clean clone, whose flow had neither the gate copies nor the ECO stage (runs/make-signoff-2.rst). The RTL, synthesis and placement are the same in both. The CI run (`.ci/run`, 33 min) of `fa83fa0` on a clean clone, which has this flow, repeated the gates-4 flow figures exactly (+0.1 ps setup, hold +14.4, +8.9 and +3.5 ps, 30 ECO swaps, routed netlist equivalent).
+Figures name their run. "fifo-1" is the flow of `71b2763`, whose layout scripts this commit keeps (the FIFO channel centred between strap pairs and the ECO in rounds), run with `make ci-flow THREADS=8`, followed by one run of the sign-off command's slack, electrical, equiv, rtl, structure, grid, ir, placement, routing and rebuilt checks on its layout (runs/make-signoff-3.rst). "make signoff" is the complete `make signoff` of `5b14b60` from a clean clone, whose layout is the earlier gates-4 layout (runs/make-signoff-3.rst). "power" is the project's power script, run whole on the fifo-1 layout (runs/power-scenarios.rst). The RTL and synthesis are the same in all of them. The CI run (`.ci/run`, 39 min) of `71b2763` on a clean clone repeated the fifo-1 flow figures exactly (setup +0.1 ps, hold +16.6, +10.5 and +2.2 ps, 51 tracks of overflow, routed netlist equivalent).
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock | 1.475 GHz (677.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | sign-off setup +1.1 ps slow, +113.2 ps typical, +167.9 ps fast; flow +0.1 ps slow (-39.2 ps at sign-off in make signoff, before the gate copies and the ECO) | gates-4 |
-| hold | 8 ps uncertainty, 50 ps at macro inputs | sign-off +14.8 ps slow, +8.9 ps typical, +2.8 ps fast in both modes | gates-4 |
+| core clock | 1.475 GHz (677.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | sign-off setup +4.4 ps slow, +110.7 ps typical, +164.9 ps fast, both modes; flow +0.1 ps slow (make signoff: +1.1 ps) | fifo-1 |
+| hold | 8 ps uncertainty, 50 ps at macro inputs | sign-off +16.1 ps slow, +10.4 ps typical, +5.3 ps fast in both modes (make signoff: +2.8 ps fast) | fifo-1 |
 | cells | about 80,000; the flow stops above 110,000 | 101,527 at LANES = 2 (157,000 at 4 before the reductions) | runs/synthesis-trial.rst, CI |
 | throughput | LANES/4 REs a cycle (500 estimates per kcycle at LANES = 2) | 500.00 (1000.00 at LANES = 4) | testbench run `workload` |
 | latency | last RE in to first estimate out at most 24 cycles | 22 (workload), 24 at most in any run (`selection`) | testbench runs |
 | testbench | every run passes, on RTL and netlists | sixteen of sixteen bench items; every run passes on the synthesized and final netlists from three random starts and from all ones | make signoff |
 | coverage | 90% of lines and branches | 99.6% of lines, 98.2% of branches | sign-off coverage check, make signoff |
 | mutants | 85% of all, 70% of control logic | 28 of 30 (93.3%), 16 of 20 (80.0%) | sign-off mutants check, make signoff |
-| routing | signals on M1 to M7, M8 and M9 for power | 0 router violations, 0 unrouted nets; 22 tracks of global-route overflow on 21 edges left to the router | gates-4 |
-| DRC and LVS | no class of error beyond a stock block's | DRC 0 violations (111 of 551 windows); LVS 7 of 7 | make signoff |
-| outline | 3:2, 63% starting utilization | core 276.21 x 184.14 um at 63.0% (32,045 um2 of cells and macros over 50,861 um2) | floorplan check, make signoff |
-| pin order | north: cov, est, re; west: APB and test | met on the placed and final layout | scripts/check_floorplan.py, make signoff |
-| SLVT share | at most 25% of cells | 4.5% of the synthesized netlist, and 30 more cells swapped by the ECO | flow/netlist_cells.py, gates-4 |
-| equivalence | routed netlist equal to the RTL | proved by eqcheck (gate copies merged first, tools/README.rst); sign-off equiv and rtl pass | gates-4 |
+| routing | signals on M1 to M7, M8 and M9 for power | 0 router violations, 0 unrouted nets; 51 tracks of global-route overflow on 50 edges left to the router | fifo-1 |
+| DRC and LVS | no class of error beyond a stock block's | DRC 0 violations; LVS 7 of 7 (not yet run on fifo-1) | make signoff |
+| outline | 3:2, 63% starting utilization | core 276.21 x 184.14 um at 63.0% (32,045 um2 of cells and macros over 50,861 um2) | floorplan check, fifo-1 and make signoff |
+| pin order | north: cov, est, re; west: APB and test | met on the placed and final layout | scripts/check_floorplan.py, fifo-1 |
+| SLVT share | at most 25% of cells | 4.5% of the synthesized netlist, and 43 more cells swapped by the ECO | flow/netlist_cells.py, fifo-1 |
+| equivalence | routed netlist equal to the RTL | proved by eqcheck (gate copies merged first, tools/README.rst); sign-off equiv and rtl pass | fifo-1 |
 | crossings | every crossing structured and listed | 7 of 7 | make signoff |
-| slew | Liberty and SDC limits | met in both modes | sign-off electrical check, gates-4 |
+| slew | Liberty and SDC limits | met in both modes | sign-off electrical check, fifo-1 |
 | scan | 16 chains (14 on clk, 2 on pclk), shifted through on the routed netlist | 16 of 16 shifted | `make check-scan-shift`, make signoff |
 | reset | no control output unknown after reset, four-state | 835 checks pass on the RTL and on the routed netlist | `make check-xreset-netlist`, make signoff |
-| idle and one-carrier power | at most 15% and 40% of full load | not measured: in make signoff the netlist bench for the three runs built in 48 min, and its first run (full load) had not ended after 116 min when it was stopped; the sign-off power check gives 128.08 mW for the workload at the typical corner (gates-4) | scripts/power_scenarios.sh, make signoff |
-| static IR drop | at most 3% a rail at 1.25 times each run's power | sign-off drop from the bumps 2.20% (15.4 mV) at the workload's power against 2.4%; the project's three-scenario drop did not report, since it follows the power runs | sign-off ir check, make signoff |
+| idle power | at most 15% of full load (standard cells) | 12.1% (5.22 of 43.11 mW) | power |
+| one-carrier power | at most 40% of full load (standard cells) | **54.1% (23.34 of 43.11 mW), missed** | power |
+| static IR drop, sign-off | at most 2.4% at the workload's power | 1.76% (12.3 mV) (make signoff: 2.51%, failed) | sign-off ir check, fifo-1 |
+| static IR drop, three runs | at most 3% a rail at 1.25 times each run's power | 1.67% full load, 1.53% one carrier, 1.49% idle (worst rail) | power |
 
 ## Status
 
-Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers, frozen at `94eb741`; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair, global and detailed routing, the timing ECO, fill, GDS merge and the hand-off views (`make layout`); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the project's scripts for power ratios and IR drop (`make power`), scan shift and the four-state reset simulation. Setup and hold are met at every corner in both modes at sign-off (gates-4). `make signoff` ran to its end from a clean checkout of `f94b29b` (runs/make-signoff-2.rst): 26 checks passed, including DRC, LVS, gate-level simulation, crossings and IR drop.
+Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers, frozen at `94eb741`; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair, global and detailed routing, the timing ECO, fill, GDS merge and the hand-off views (`make layout`); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the project's scripts for power ratios and IR drop (`make power`), scan shift and the four-state reset simulation, all of which now run to a result. `make signoff` ran to its end from a clean checkout of `5b14b60` (runs/make-signoff-3.rst): 28 sign-off checks passed, among them slack, DRC, LVS, gate-level simulation, crossings, coverage and mutants, and the project's floorplan, slack, equivalence, reset and scan checks passed. Its one failed check, the static drop (2.51%), is mended in this commit's floorplan (1.76% on fifo-1).
 
 Open:
 
-- global-route overflow of 22 tracks on 21 edges beside the state macro and over the FIFO macros, where the macros' hold buffers and the FIFO grid crowd; the detailed router clears it (`flow_global_overflow` in `signoff/pending`);
-- `make signoff` has not yet been run on this commit's flow. Its full sign-off run was on the flow of `f94b29b`, which missed setup by 39.2 ps, and the gates-4 layout of this flow has been through the slack, electrical, equiv, rtl and structure checks only. The sign-off record file (runs/signoff.csv) was written by a `--record` run of the bench, size, placement, routing, power and slack checks on the gates-4 layout, all of which passed;
-- the power ratios and the three-scenario IR drop on the routed netlist have no figures yet (`power_ratios` in `signoff/pending`). The project's script runs its three netlist bench runs one after another, each with activity written for every net, and the first of them took over 116 minutes; the runs are independent and can go side by side;
-- setup slack at sign-off is +1.1 ps at the slow corner and +0.1 ps in the flow, so a small change of placement can bring a miss back;
+- the one-carrier power ratio is 54.1% against 40% (`power_ratios` in `signoff/pending`). The units' clock gates stay open for a whole symbol, so at one RE in 16 cycles the clock tree and the registers draw nearly what they draw at full load. Gates that follow each pipeline stage's valid signal are needed, which is an RTL change after the freeze with runs/power-scenarios.rst as its reason;
+- `make signoff` has not been run on this commit's layout. On fifo-1 the sign-off command's slack, electrical, equiv, rtl, structure, grid, ir, placement, routing and rebuilt checks passed in one run, and DRC, LVS, gate-level simulation, crossings and the rest were last run on the gates-4 layout. The record file runs/signoff.csv holds the figures of an earlier `--record` run on the gates-4 layout and lacks five figures, so the record check failed in the make signoff run;
+- global-route overflow of 51 tracks on 50 edges over the west FIFO macro and south-east of the state macro; the detailed router clears it (`flow_global_overflow` in `signoff/pending`);
+- setup slack is +0.1 ps in the flow and +4.4 ps at sign-off, and hold +2.2 ps in the flow at the fast corner, so a small change of placement can bring a miss back. Moving the FIFO macros by under a micron cost 29 ps at placement, which the ECO then recovered;
 - the clock tree hangs the root gates' enable flops on the leaves, not on the gate's input net as the plan says, because there their enable logic misses setup;
 - nine reads in the sequencer, front end, window and tracker can index past the end of an array, where simulation gives x and the netlist any value; the equivalence job therefore takes the RTL's x as a don't-care;
-- weaknesses found: the tracker's rings rely on symbol spacing (5 cycles of margin at LANES = 4) rather than an interlock, and the front end reads the sequencer's match in place on a timing argument; both are covered by assertions or runs, not by proof. No run yet holds two pending covariance matrices from different symbols with the higher context first. The bump feed points are a committed copy that must be refreshed (`make bumps`) whenever the netlist changes the die, which the rebuilt check enforces. The design's assertions fire at time zero from a random start state, before the reset has reached their guard. The equivalence proof in CI reads the routed netlist with the clock-gate copies merged back, a step that its script checks on the copies' inputs; the sign-off command's equiv and rtl checks read the netlist as it is. Six mutants survive the benches (two of all, four of the control logic, named by the sign-off mutants check). The FIFO register file's Liberty view draws about 8 mW, far above the specification's 1.2 mW for IR, and the sign-off drop uses the Liberty figure. The twelve runs take about 27 s of simulation in the sign-off bench check, and the `selection` run reaches the latency limit of 24 exactly.
+- weaknesses found: the tracker's rings rely on symbol spacing (5 cycles of margin at LANES = 4) rather than an interlock, and the front end reads the sequencer's match in place on a timing argument; both are covered by assertions or runs, not by proof. No run yet holds two pending covariance matrices from different symbols with the higher context first. The bump feed points are a committed copy that must be refreshed (`make bumps`) whenever the netlist changes the die, which the rebuilt check enforces. The design's assertions fire at time zero from a random start state, before the reset has reached their guard. The equivalence proof in CI reads the routed netlist with the clock-gate copies merged back, a step that its script checks on the copies' inputs; the sign-off command's equiv and rtl checks read the netlist as it is. Six mutants survive the benches (two of all, four of the control logic, named by the sign-off mutants check). The FIFO register file's Liberty view draws about 8 mW, far above the specification's 1.2 mW for IR, and the sign-off drop uses the Liberty figure. The short rows in the pilot columns' channels reach a strap only 4.2 to 5.4 um from their far end, as the FIFO channel's did, but their cells draw little. The full-load power is taken over a steady-state window of 30,000 cycles, not the whole run. The `selection` run reaches the latency limit of 24 exactly.
 
 ## Using the repository
 
