@@ -14,7 +14,7 @@ The verdict was ``SIGNOFF FAIL chest (not signed off): 28 passed; failed: ir, re
            fail listed: 5 figures are not in runs/signoff.csv (--record writes them): est_rate_vs_target,
            excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
 
-The record file had been written by a run of only some checks, so the figures of the others were missing.
+The record file had been written by a run of only some checks, so the figures of the others were missing. A ``--record`` run of bench, size, placement, routing, power, slack, ir, constrained, exceptions and goals on the fifo-1 layout passed every check that it reached and was stopped in the exceptions check for time, so the file is unchanged and ``chest:record:*`` stands in signoff/pending.
 
 Project's checks
 ----------------
