@@ -328,7 +328,7 @@ Utilization counts standard cells and macros over the core area, as the floorpla
      - 2
      - 468
 
-The plan's 10,500 um2 of standard cells would have given a core of 46,600 um2 (264 by 176 um at 3:2). The synthesized netlist at LANES = 2 holds about 99,000 cells and 15,600 um2 of standard cells (commit 01cba0a), so with the 16,069 um2 of macros, 63% gives a core of 50,300 um2, which is 274.6 by 183.1 um at 3:2, and a die 2.16 um larger on each side. The flow derives the core from the synthesized cell area in this way, so the outline follows the netlist until the RTL is frozen. The clock tree, repair buffers and fill bring the placed cells to about 70% of the core.
+The plan's 10,500 um2 of standard cells would have given a core of 46,600 um2 (264 by 176 um at 3:2). The synthesized netlist at LANES = 2 holds about 99,000 cells and 15,600 um2 of standard cells (commit 01cba0a), so with the 16,069 um2 of macros, 63% gives a core of 50,300 um2, which is 274.6 by 183.1 um at 3:2, and a die 2.16 um larger on each side. The outline was fixed in this way at RTL freeze (commit 94eb741, 32,045 um2 of cells and macros over a core of 276.21 by 184.14 um, 63.0%). The floorplan now takes that core as given and reports the utilization that a later netlist gives it, and the bump feed points of the sign-off configuration no longer move. The clock tree, repair buffers and fill bring the placed cells to about 70% of the core.
 
 No macro sits on the north edge, because all wide traffic enters and leaves there. The south edge holds one row of 84 um columns: the eight pilot macros in the middle and one coefficient stack a lane (two 256x64 macros) at the ends, the first half of the lanes at the west end and the second half at the east end. At LANES = 4 that is twelve columns, lanes 0 and 1 west and lanes 2 and 3 east. At LANES = 2 it is ten, lane 0 west and lane 1 east. The layout counts the lanes from the netlist's coefficient macros, so LANES must be even. The macros' pins lie on one long side, so the columns face each other in pairs, the west one mirrored, and each pair's pin fields share one 8 um channel. Pairs stand back to back, 0.216 um (four sites) apart, and the two macros of a stack stand 0.192 um apart, because where macros abut, their M4 supply rails and obstructions meet. A pair takes 41.44 um of the core width, so twelve columns take 249.7 um and ten take 208.1 um. The channels hold the pin access and the hold buffers.
 

@@ -24,8 +24,7 @@ link_design chest
 read_sdc $::env(SDC)
 source $flow_dir/rc.tcl
 
-# outline from the synthesized area
-# The core holds standard cells and macros at the starting utilization, at 3:2.
+# frozen outline, and the utilization that it gives this netlist
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set standard_area 0.0
@@ -39,11 +38,6 @@ foreach inst [$block getInsts] {
         set standard_area [expr {$standard_area + $area}]
     }
 }
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($standard_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: standard cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.4f" \

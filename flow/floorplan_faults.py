@@ -81,7 +81,17 @@ def cut_chain(text, chain):
     return result
 
 
+def shrink_die(text):
+    """Take one row height off the top of the die."""
+    match = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", text, flags=re.M)
+    if not match:
+        raise SystemExit("floorplan_faults: DIEAREA not found")
+    x0, y0, x1, y1 = (int(value) for value in match.groups())
+    return text.replace(match.group(0), f"DIEAREA ( {x0} {y0} ) ( {x1} {y1 - 270} ) ;", 1)
+
+
 FAULTS = [
+    ("outline", shrink_die, "FAIL outline:"),
     ("pin_order", lambda text: swap_pins(text, "re_valid", "re_data[0]"), "FAIL pins: north edge"),
     ("pin_side", lambda text: move_pin_west(text, "est_last"), "FAIL pins: est_last"),
     ("macro_orientation", lambda text: turn_macro(text, "fakeram_256x128"), "FAIL macros:"),

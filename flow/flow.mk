@@ -123,9 +123,11 @@ $(FLOORPLAN_OUT)/chest.odb: $(FLOORPLAN_OUT)/inputs.sha
 	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) NETLIST=$(SYNTH_OUT)/chest.v \
 	    $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; rm -f $@; exit 1; }
 
-# the sign-off configuration's supply sources, written with the grid
+# The sign-off configuration's supply sources are committed. The outline is
+# frozen, so the grid must write the same bumps for every netlist.
 bumps: $(FLOORPLAN_OUT)/chest.odb
-	cp $(FLOORPLAN_OUT)/bumps.toml signoff/chest.bumps.toml
+	cmp $(FLOORPLAN_OUT)/bumps.toml signoff/chest.bumps.toml || \
+	    { echo "bumps: the grid's feed points differ from signoff/chest.bumps.toml"; exit 1; }
 
 $(PLACE_OUT)/inputs.sha: $(FLOORPLAN_OUT)/chest.odb flow_force
 	$(call write_stamp,$(FLOORPLAN_OUT)/chest.odb $(SDC) $(addprefix $(FLOW_DIR)/,settings.tcl libraries.tcl rc.tcl place.tcl scan_stitch.tcl),$(PLATFORM_DIR) $(MACRO_LIBS) $(LAYOUT_DONT_USE))
@@ -228,7 +230,7 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/se
     $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-check_floorplan: $(PLACE_OUT)/chest.odb
+check_floorplan: $(PLACE_OUT)/chest.odb bumps
 	$(CHECK_FLOORPLAN) --def $(PLACE_OUT)/chest.def
 
 # the same plan on the final layout, where it also holds the signal wires to M7

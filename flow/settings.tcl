@@ -3,10 +3,13 @@
 # The checker parses plain "set name value" lines only.
 
 # floorplan
+# The outline was fixed at RTL freeze (94eb741) at 63% starting utilization and
+# 3:2. The floorplan takes it as given and reports the utilization that follows.
+set core_width 276.21
+set core_height 184.14
+set core_margin 2.16
 set core_utilization 0.63
 set utilization_tolerance 0.01
-set core_aspect 1.5
-set core_margin 2.16
 set site asap7sc7p5t
 
 # macro columns on the south edge

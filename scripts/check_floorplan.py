@@ -43,7 +43,7 @@ def read_settings(path):
                     settings[match.group(1)] = float(value)
                 except ValueError:
                     settings[match.group(1)] = value
-    needed = ["core_utilization", "utilization_tolerance", "core_margin", "column_width", "column_height",
+    needed = ["core_width", "core_height", "core_utilization", "utilization_tolerance", "core_margin", "column_width", "column_height",
               "column_channel", "pilot_columns", "stack_macros", "stack_gap", "pair_gap", "north_band", "fifo_channel", "signal_top_layer",
               "scan_chains", "scan_chains_clk", "scan_chains_pclk", "north_pin_layer", "west_pin_layer"]
     missing = [name for name in needed if name not in settings]
@@ -179,7 +179,12 @@ def unescape(name):
 def check_utilization(settings, layout, masters, netlist, failures):
     x0, y0, x1, y1 = layout["die"]
     margin = settings["core_margin"]
-    core_area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
+    core_width = x1 - x0 - 2 * margin
+    core_height = y1 - y0 - 2 * margin
+    core_area = core_width * core_height
+    if not (near(core_width, settings["core_width"]) and near(core_height, settings["core_height"])):
+        failures.add("outline", f"core {core_width:.3f} x {core_height:.3f} um is not the frozen "
+                                f"{settings['core_width']:.3f} x {settings['core_height']:.3f} um")
     area = 0.0
     for master, count in netlist.items():
         if master not in masters or masters[master]["size"] is None:

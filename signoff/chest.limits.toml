@@ -89,3 +89,16 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# outline at RTL freeze: core 276.21 x 184.14 um at 63% starting
+# utilization (cells and macros over the core), die 280.53 x 188.46 um
+[[goal]]
+figure = "die_area_um2"
+max = 52869
+
+# outline 3:2, within 1% (the core margin keeps the die just under 1.5)
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.485
+max = 1.515
