@@ -49,7 +49,7 @@ ci-flow:
 	$(MAKE) --no-print-directory views check_layout check-slack
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(VIEWS_OUT)/chest.v
 
-check-slack: $(VIEWS_OUT)/chest_slow.lib $(VIEWS_OUT)/chest_typical.lib $(VIEWS_OUT)/chest_fast.lib
+check-slack: $(VIEWS_OUT)/timing_slow.txt $(VIEWS_OUT)/timing_typical.txt $(VIEWS_OUT)/timing_fast.txt
 	$(PYTHON) scripts/check_slack.py --views $(VIEWS_OUT)
 
 ci: model-test check-function ci-flow

@@ -83,7 +83,7 @@ route: $(ROUTE_OUT)/chest.odb
 eco: $(ECO_OUT)/chest.odb
 final: $(FINAL_OUT)/chest.odb
 gds: $(FINAL_OUT)/chest.gds
-views: $(VIEWS_OUT)/chest.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/chest_$(corner).lib)
+views: $(VIEWS_OUT)/chest.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/chest_$(corner).lib $(VIEWS_OUT)/timing_$(corner).txt)
 layout: gds views
 
 # views for the top Makefile
@@ -204,9 +204,9 @@ $(FINAL_OUT)/chest.gds: $(FINAL_OUT)/gds.sha
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram*' 'fakeregfile*' \
 	    --out $@ > $(FINAL_OUT)/gds.log 2>&1 || { tail -20 $(FINAL_OUT)/gds.log; rm -f $@; exit 1; }
 
-# hand-off views, then one timing view a corner, each in a run of its own
+# hand-off views, then the timing and the timing view of each corner, each in a run of its own
 $(VIEWS_OUT)/inputs.sha: $(FINAL_OUT)/chest.odb flow_force
-	$(call write_stamp,$(FINAL_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/liberty.tcl,$(PLATFORM_DIR) $(MACRO_LIBS))
+	$(call write_stamp,$(FINAL_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(addprefix $(FLOW_DIR)/,views.tcl timing.tcl liberty.tcl),$(PLATFORM_DIR) $(MACRO_LIBS))
 
 $(VIEWS_OUT)/chest.spef: $(VIEWS_OUT)/inputs.sha
 	@rm -f $@
@@ -217,10 +217,22 @@ view_libs_slow = $(STANDARD_LIBS) $(MACRO_LIBS)
 view_libs_typical = $(TYPICAL_LIBS) $(MACRO_LIBS)
 view_libs_fast = $(FAST_LIBS) $(MACRO_LIBS)
 
-$(VIEWS_OUT)/chest_%.lib: $(VIEWS_OUT)/chest.spef
+$(VIEWS_OUT)/timing_%.txt: $(VIEWS_OUT)/chest.spef
 	@rm -f $@
 	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) FINAL_DB=$(FINAL_OUT)/chest.odb VIEWS_SPEF=$< VIEW_CORNER=$* \
 	    VIEW_LIBS="$(view_libs_$*)" \
+	    $(PNR_RUN) $(FLOW_DIR)/timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; rm -f $@; exit 1; }
+
+# The timing views leave out the input drivers. A driver on the clock port can
+# enter every arc of a model, and the chip sets the real drivers.
+$(VIEWS_OUT)/undriven.sdc: $(VIEWS_OUT)/chest.spef
+	grep -v '^[[:space:]]*set_driving_cell' $(SDC) > $@
+	@! grep -n 'set_driving_cell' $@ || { echo "undriven.sdc: a set_driving_cell line is left"; rm -f $@; exit 1; }
+
+$(VIEWS_OUT)/chest_%.lib: $(VIEWS_OUT)/chest.spef $(VIEWS_OUT)/undriven.sdc
+	@rm -f $@
+	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) FINAL_DB=$(FINAL_OUT)/chest.odb VIEWS_SPEF=$< VIEW_CORNER=$* \
+	    VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEWS_OUT)/undriven.sdc \
 	    $(PNR_RUN) $(FLOW_DIR)/liberty.tcl > $(@D)/liberty_$*.log 2>&1 || { tail -20 $(@D)/liberty_$*.log; rm -f $@; exit 1; }
 
 # the floorplan plan, pin order and scan chains of the placed design

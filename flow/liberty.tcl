@@ -1,6 +1,8 @@
 # CHEST timing view of one corner, from the extracted parasitics
 # Each corner runs in a session of its own: with several corners loaded, the
 # fast view takes the slow corner's clock-to-output delays and hides hold misses.
+# The constraints come without set_driving_cell, so that the clock port's
+# driver can't enter the model's arcs.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
@@ -13,15 +15,8 @@ foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(FINAL_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 read_spef $::env(VIEWS_SPEF)
-
-report_worst_slack -max -digits 1 > $out/timing_$corner.txt
-report_tns -max -digits 1 >> $out/timing_$corner.txt
-report_worst_slack -min -digits 1 >> $out/timing_$corner.txt
-report_tns -min -digits 1 >> $out/timing_$corner.txt
-report_clock_skew -digits 1 >> $out/timing_$corner.txt
-report_checks -path_delay min_max -group_path_count 5 -digits 1 > $out/paths_$corner.txt
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
 
 write_timing_model -library_name chest_$corner $out/chest_$corner.lib
