@@ -20,6 +20,7 @@ include tools/equiv.mk
 help:
 	@echo "make ci          the landing checks (function, flow through the last stage, early constraints, floorplan)"
 	@echo "make layout      the layout stages after placement, to the GDS and the hand-off views"
+	@echo "make handoff     the hand-off set for chip integration in build/handoff, checked, with its manifest"
 	@echo "make signoff     every level from a clean checkout to GDS, then the full sign-off run"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make bench       all testbench runs in the simulator"

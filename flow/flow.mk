@@ -70,7 +70,7 @@ KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS = slow typical fast
 
-.PHONY: bumps synth floorplan place cts repair global_route route eco final gds views layout \
+.PHONY: bumps synth floorplan place cts repair global_route route eco final gds views layout handoff \
     check_floorplan check_layout check_floorplan_faults flow_force
 
 synth: $(SYNTH_OUT)/chest.v
@@ -206,7 +206,7 @@ $(FINAL_OUT)/chest.gds: $(FINAL_OUT)/gds.sha
 
 # hand-off views, then the timing and the timing view of each corner, each in a run of its own
 $(VIEWS_OUT)/inputs.sha: $(FINAL_OUT)/chest.odb flow_force
-	$(call write_stamp,$(FINAL_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(addprefix $(FLOW_DIR)/,views.tcl timing.tcl liberty.tcl),$(PLATFORM_DIR) $(MACRO_LIBS))
+	$(call write_stamp,$(FINAL_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(addprefix $(FLOW_DIR)/,views.tcl timing.tcl liberty.tcl mode_sdc.tcl),$(PLATFORM_DIR) $(MACRO_LIBS))
 
 $(VIEWS_OUT)/chest.spef: $(VIEWS_OUT)/inputs.sha
 	@rm -f $@
@@ -223,8 +223,9 @@ $(VIEWS_OUT)/timing_%.txt: $(VIEWS_OUT)/chest.spef
 	    VIEW_LIBS="$(view_libs_$*)" \
 	    $(PNR_RUN) $(FLOW_DIR)/timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; rm -f $@; exit 1; }
 
-# The timing views leave out the input drivers. A driver on the clock port can
-# enter every arc of a model, and the chip sets the real drivers.
+# The timing views and the hand-off constraints leave out the input drivers. A
+# driver on the clock port can enter every arc of a model, and the chip sets
+# the real drivers.
 $(VIEWS_OUT)/undriven.sdc: $(VIEWS_OUT)/chest.spef
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC) > $@
 	@! grep -n 'set_driving_cell' $@ || { echo "undriven.sdc: a set_driving_cell line is left"; rm -f $@; exit 1; }
@@ -234,6 +235,40 @@ $(VIEWS_OUT)/chest_%.lib: $(VIEWS_OUT)/chest.spef $(VIEWS_OUT)/undriven.sdc
 	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) FINAL_DB=$(FINAL_OUT)/chest.odb VIEWS_SPEF=$< VIEW_CORNER=$* \
 	    VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEWS_OUT)/undriven.sdc \
 	    $(PNR_RUN) $(FLOW_DIR)/liberty.tcl > $(@D)/liberty_$*.log 2>&1 || { tail -20 $(@D)/liberty_$*.log; rm -f $@; exit 1; }
+
+# constraints of each mode for the chip, with all three corners loaded
+VIEW_MODES = func shift
+
+$(VIEWS_OUT)/chest_%.sdc: $(VIEWS_OUT)/chest.spef $(VIEWS_OUT)/undriven.sdc
+	@rm -f $@
+	$(LAYOUT_ENV) SIGNOFF_MODE=$* FLOW_STAGE_OUT=$(@D) FINAL_DB=$(FINAL_OUT)/chest.odb VIEWS_SPEF=$< \
+	    VIEW_LIBS_SLOW="$(view_libs_slow)" VIEW_LIBS_TYPICAL="$(view_libs_typical)" VIEW_LIBS_FAST="$(view_libs_fast)" \
+	    VIEW_SDC=$(VIEWS_OUT)/undriven.sdc \
+	    $(PNR_RUN) $(FLOW_DIR)/mode_sdc.tcl > $(@D)/sdc_$*.log 2>&1 || { tail -20 $(@D)/sdc_$*.log; rm -f $@; exit 1; }
+
+# hand-off set
+# The kit's extraction rules hold one RC set, so the parasitics of every
+# corner are the same extraction, copied under each corner's name.
+HANDOFF_OUT ?= $(dir $(FLOW_BUILD))handoff
+HANDOFF_FILES = chest.odb chest.def chest.gds chest.lef chest.v chest_pg.v chest.pins \
+    $(foreach corner,$(VIEW_CORNERS),chest_$(corner).lib chest_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),chest_$(mode).sdc)
+
+handoff: $(FINAL_OUT)/chest.gds views $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/chest_$(mode).sdc)
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)
+	cp $(FINAL_OUT)/chest.odb $(FINAL_OUT)/chest.def $(FINAL_OUT)/chest.gds $(HANDOFF_OUT)/
+	cp $(addprefix $(VIEWS_OUT)/,chest.lef chest.v chest_pg.v chest.pins) $(HANDOFF_OUT)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/chest_$(corner).lib) $(HANDOFF_OUT)/
+	cp $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/chest_$(mode).sdc) $(HANDOFF_OUT)/
+	for corner in $(VIEW_CORNERS); do cp $(VIEWS_OUT)/chest.spef $(HANDOFF_OUT)/chest_$$corner.spef; done
+	commit=$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo -dirty); \
+	cd $(HANDOFF_OUT) && { \
+	    echo "# file bytes commit sha256"; \
+	    for file in $(HANDOFF_FILES); do \
+	        echo "$$file $$(stat -c %s $$file) $$commit $$(sha256sum $$file | cut -d' ' -f1)"; \
+	    done; } > manifest.txt
+	@echo "handoff: $(words $(HANDOFF_FILES)) files and manifest.txt in $(HANDOFF_OUT)"
 
 # the floorplan plan, pin order and scan chains of the placed design
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl \
