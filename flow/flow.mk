@@ -71,7 +71,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS = slow typical fast
 
 .PHONY: bumps synth floorplan place cts repair global_route route eco final gds views layout handoff \
-    check_floorplan check_layout check_floorplan_faults flow_force
+    check_floorplan check_layout check_floorplan_faults check_views check_views_faults flow_force
 
 synth: $(SYNTH_OUT)/chest.v
 floorplan: $(FLOORPLAN_OUT)/chest.odb
@@ -253,6 +253,7 @@ HANDOFF_OUT ?= $(dir $(FLOW_BUILD))handoff
 HANDOFF_FILES = chest.odb chest.def chest.gds chest.lef chest.v chest_pg.v chest.pins \
     $(foreach corner,$(VIEW_CORNERS),chest_$(corner).lib chest_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),chest_$(mode).sdc)
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py
 
 handoff: $(FINAL_OUT)/chest.gds views $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/chest_$(mode).sdc)
 	rm -rf $(HANDOFF_OUT)
@@ -262,6 +263,7 @@ handoff: $(FINAL_OUT)/chest.gds views $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/chest_$(corner).lib) $(HANDOFF_OUT)/
 	cp $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/chest_$(mode).sdc) $(HANDOFF_OUT)/
 	for corner in $(VIEW_CORNERS); do cp $(VIEWS_OUT)/chest.spef $(HANDOFF_OUT)/chest_$$corner.spef; done
+	$(CHECK_VIEWS) --views $(HANDOFF_OUT)
 	commit=$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo -dirty); \
 	cd $(HANDOFF_OUT) && { \
 	    echo "# file bytes commit sha256"; \
@@ -269,6 +271,13 @@ handoff: $(FINAL_OUT)/chest.gds views $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/
 	        echo "$$file $$(stat -c %s $$file) $$commit $$(sha256sum $$file | cut -d' ' -f1)"; \
 	    done; } > manifest.txt
 	@echo "handoff: $(words $(HANDOFF_FILES)) files and manifest.txt in $(HANDOFF_OUT)"
+
+check_views:
+	$(CHECK_VIEWS) --views $(HANDOFF_OUT)
+
+# the same check on copies of the set with one fault each, which it must catch
+check_views_faults:
+	$(PYTHON) $(FLOW_DIR)/views_faults.py --views $(HANDOFF_OUT) --out $(FLOW_BUILD)/view_faults -- $(CHECK_VIEWS)
 
 # the floorplan plan, pin order and scan chains of the placed design
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl \
