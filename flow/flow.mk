@@ -71,7 +71,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS = slow typical fast
 
 .PHONY: bumps synth floorplan place cts repair global_route route eco final gds views layout handoff \
-    check_floorplan check_layout check_floorplan_faults check_views check_views_faults flow_force
+    check_floorplan check_layout check_floorplan_faults check_views check_views_faults layout_picture flow_force
 
 synth: $(SYNTH_OUT)/chest.v
 floorplan: $(FLOORPLAN_OUT)/chest.odb
@@ -278,6 +278,14 @@ check_views:
 # the same check on copies of the set with one fault each, which it must catch
 check_views_faults:
 	$(PYTHON) $(FLOW_DIR)/views_faults.py --views $(HANDOFF_OUT) --out $(FLOW_BUILD)/view_faults -- $(CHECK_VIEWS)
+
+# picture of the final layout, cells coloured by unit
+LAYOUT_PICTURE ?= $(FINAL_OUT)/chest_layout.png
+PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD)
+
+layout_picture: $(FINAL_OUT)/chest.odb
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(FINAL_OUT)/chest.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --png $(LAYOUT_PICTURE) --caption "Run $(PICTURE_RUN), from its final DEF." "The M8 and M9 straps cover the core and are drawn only east of x = 248 um."
 
 # the floorplan plan, pin order and scan chains of the placed design
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl \

@@ -8,7 +8,7 @@ The RTL is frozen at `94eb741`. The frozen netlist synthesizes to 101,527 cells,
 
 ![Routed layout](doc/images/chest_layout.png)
 
-The picture is the routed layout of run fifo-1 (runs/make-signoff-3.rst), drawn by scripts/layout_picture.tcl. The eight pilot-buffer macros and the two coefficient stacks stand in facing pairs along the south edge, the covariance state macro and the two FIFO macros in the middle band. The stream pins are on the north edge, and APB, test, clocks and resets on the west edge.
+The picture is the routed layout of run fifo-1, the layout of `71b2763` (runs/make-signoff-3.rst), drawn from its final DEF by scripts/layout_picture.py (`make layout_picture`). Standard cells are coloured by unit (the unnamed cells of synthesis by the unit of the cells that share their nets), and clock and repair buffers are grey. The eight pilot-buffer macros and the two coefficient stacks stand in facing pairs along the south edge, the covariance state macro and the two FIFO macros in the middle band. The stream pins are on the north edge, and APB, test, clocks and resets on the west edge. The M8 and M9 straps cover the whole core but are drawn only along the east edge.
 
 ## Targets and results
 
