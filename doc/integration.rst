@@ -38,3 +38,51 @@ Power
 -----
 
 The block has one supply pair (VDD, VSS). Its static drop is budgeted at 3% a rail at 1.25 times full-load power, of which the block takes its share as given in CHEST specification (Power grid). Most slots are idle or carry one carrier: the idle and one-carrier power are held to 15% and 40% of full load by unit clock gating and macro enables.
+
+Views
+-----
+
+The hand-off set is built with ``make handoff``. From a clean checkout this runs the whole layout flow, the GDS merge and the views, copies the files below into ``build/handoff``, checks that they agree with each other and writes ``manifest.txt``. None of these files is kept in the repository. On the fifo-1 layout (``71b2763``) the steps after the final stage took about six minutes at ``THREADS=4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``chest.odb``
+     - the routed database of the final stage, which only the router reads
+   * - ``chest.def``
+     - the final layout with fill and every wire, for any other tool
+   * - ``chest.gds``
+     - the layout with the standard cells merged in. The kit has no layout for the memory macros, so their cells are empty and the chip must merge the memories' own GDS
+   * - ``chest.lef``
+     - the abstract: signal pins on M5 (north) and M4 (west), VDD and VSS pins on every M8 and M9 strap of the grid, and M1 to M7 obstructed over the whole block
+   * - ``chest_slow.lib``, ``chest_typical.lib``, ``chest_fast.lib``
+     - timing models of the extracted block in functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The macros have their typical view in all three
+   * - ``chest.v``, ``chest_pg.v``
+     - the routed netlist without and with the VDD and VSS ports. Taps, decaps and fill cells are left out of both
+   * - ``chest_slow.spef``, ``chest_typical.spef``, ``chest_fast.spef``
+     - the extracted parasitics, named for the model that they go with. The kit's extraction rules hold one nominal RC set, so the three files are the same extraction
+   * - ``chest_func.sdc``, ``chest_shift.sdc``
+     - the constraints of each mode as plain SDC, with the mode's case analysis, the port budgets, the bounds on crossings and resets, and the derates
+   * - ``chest.pins``
+     - the pin-order file, described below
+
+Each model is written in a session with its own corner alone loaded (CHEST specification, Clock tree and hold). The models and the mode constraints come from ``constraints/chest.sdc`` without its ``set_driving_cell`` line, so that no arc can carry a driver on the clock port. The chip's own drivers take its place. Exceptions given with ``-to`` or ``-through`` are not in the models, which can make a model tighter than the constraints on those paths (the scan outputs' bounds among them).
+
+The port budgets in the mode constraints count from the clock arrival at the block's registers, as sign-off times them. Each budget names, as its reference pin, the clock pin of the register that lies nearest the mean arrival of its clock at all three corners, so the constraints apply to ``chest.v`` together with the parasitics. The models already contain the block's clock tree, so a chip that reads the models times the ports against its own clock at ``clk`` and ``pclk``.
+
+The pin-order file has one line for each signal port, after a comment line that names the columns:
+
+.. code-block:: text
+
+   # edge order port direction layer x y (um)
+   north 0 cov_valid output M5 3.804 188.460
+   north 1 cov_ready input M5 4.524 188.460
+   west 0 apb_psel input M4 0.000 182.556
+
+The order counts from 0 along each edge, west to east on the north edge and north to south on the west edge. The position is the centre of the pin on the die edge, so y is the die height (188.46 um) on the north edge and x is 0 on the west edge. On the fifo-1 layout the north edge holds 380 pins (``cov_*``, ``est_*``, ``re_*``) and the west edge 119 (APB, test, clocks and resets). VDD and VSS are not in the file, because they have no edge. They are the M8 and M9 straps of the LEF.
+
+``manifest.txt`` lists every file of the set with its size in bytes, the commit that it was built from and its sha256. The commit carries ``-dirty`` when the checkout held changes to tracked files.
+
+``scripts/check_views.py`` reads the LEF, the DEF, both netlists, the three models and the pin-order file, and fails if one of them is missing or can't be read, or if they differ in their ports, directions, supply pins, pin edges, layers or positions, or in the pin order. ``make handoff`` runs it before it writes the manifest, and ``make check_views`` runs it on the set alone. ``make check_views_faults`` plants ten faults in copies of the set, among them a swapped direction, a missing port and a pin on the wrong edge, and requires the check to fail on each.
