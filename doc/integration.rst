@@ -42,7 +42,7 @@ The block has one supply pair (VDD, VSS). Its static drop is budgeted at 3% a ra
 Views
 -----
 
-The hand-off set is built with ``make handoff``. From a clean checkout this runs the whole layout flow, the GDS merge and the views, copies the files below into ``build/handoff``, checks that they agree with each other and writes ``manifest.txt``. None of these files is kept in the repository. On the fifo-1 layout (``71b2763``) the steps after the final stage took about six minutes at ``THREADS=4``.
+The hand-off set is built with ``make handoff``. From a clean checkout this runs the whole layout flow, the GDS merge and the views, copies the files below into ``build/handoff``, checks that they agree with each other and writes ``manifest.txt``. None of these files is kept in the repository. On the fifo-1 layout (``71b2763``), with its GDS already merged, the views, the copies and the check took 2.5 minutes at ``THREADS=4``.
 
 .. list-table::
    :header-rows: 1
@@ -85,4 +85,4 @@ The order counts from 0 along each edge, west to east on the north edge and nort
 
 ``manifest.txt`` lists every file of the set with its size in bytes, the commit that it was built from and its sha256. The commit carries ``-dirty`` when the checkout held changes to tracked files.
 
-``scripts/check_views.py`` reads the LEF, the DEF, both netlists, the three models and the pin-order file, and fails if one of them is missing or can't be read, or if they differ in their ports, directions, supply pins, pin edges, layers or positions, or in the pin order. ``make handoff`` runs it before it writes the manifest, and ``make check_views`` runs it on the set alone. ``make check_views_faults`` plants ten faults in copies of the set, among them a swapped direction, a missing port and a pin on the wrong edge, and requires the check to fail on each.
+``scripts/check_views.py`` reads the LEF, the DEF, both netlists, the three models, the port lists of the three parasitics files, both mode constraints and the pin-order file. It fails if one of them is missing or can't be read, if they differ in their ports, directions, supply pins, pin edges, layers or positions, or in the pin order, or if a mode's constraints name a port that the block lacks or leave ``scan_en`` and ``test_mode`` free. ``make handoff`` runs it before it writes the manifest, and ``make check_views`` runs it on the set alone. ``make check_views_faults`` plants thirteen faults in copies of the set, among them a swapped direction, a missing port and a pin on the wrong edge, and requires the check to fail on each.

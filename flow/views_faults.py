@@ -10,7 +10,8 @@ import subprocess
 import sys
 
 VIEWS = ["chest.lef", "chest.def", "chest.v", "chest_pg.v", "chest.pins",
-         "chest_slow.lib", "chest_typical.lib", "chest_fast.lib"]
+         "chest_slow.lib", "chest_typical.lib", "chest_fast.lib",
+         "chest_slow.spef", "chest_typical.spef", "chest_fast.spef", "chest_func.sdc", "chest_shift.sdc"]
 
 
 def replace_once(text, pattern, replacement, flags=re.M | re.S):
@@ -84,6 +85,21 @@ def pg_drop_supply(text):
     return replace_once(text, r"^ inout VSS;\n", "")
 
 
+def spef_direction(text):
+    """Make re_last an output in the slow parasitics' port list."""
+    return replace_once(text, r"^re_last I$", "re_last O")
+
+
+def sdc_unknown_port(text):
+    """Give a budget to a port that the block does not have."""
+    return replace_once(text, r"\[get_ports \{re_last\}\]", "[get_ports {re_final}]")
+
+
+def sdc_case(text):
+    """Leave the scan enable free in shift mode."""
+    return replace_once(text, r"^set_case_analysis 1 \[get_ports \{scan_en\}\]\n", "")
+
+
 def truncate(text):
     """Cut the DEF off before its pins."""
     return text[:text.index("\nPINS ")]
@@ -98,6 +114,9 @@ FAULTS = [
     ("lef_supply_m8", "chest.lef", lef_drop_m8_supply, "FAIL supplies:"),
     ("lef_obstruction_m9", "chest.lef", lef_obstruct_m9, "FAIL supplies:"),
     ("pg_netlist_supply", "chest_pg.v", pg_drop_supply, "FAIL supplies:"),
+    ("spef_direction", "chest_slow.spef", spef_direction, "FAIL direction:"),
+    ("sdc_unknown_port", "chest_func.sdc", sdc_unknown_port, "FAIL constraints:"),
+    ("sdc_shift_case", "chest_shift.sdc", sdc_case, "FAIL constraints:"),
     ("def_truncated", "chest.def", truncate, "FAIL files:"),
     ("liberty_missing", "chest_typical.lib", None, "FAIL files:"),
 ]

@@ -7,6 +7,8 @@ import re
 import sys
 
 CORNERS = ("slow", "typical", "fast")
+MODES = {"func": "0", "shift": "1"}
+SPEF_DIRECTIONS = {"I": "input", "O": "output", "B": "inout"}
 SUPPLIES = {"VDD": "power", "VSS": "ground"}
 OBSTRUCTED = {"M%d" % level for level in range(1, 8)}
 SUPPLY_PIN_LAYERS = {"M8", "M9"}
@@ -226,6 +228,35 @@ def read_liberty(path):
     return ports, supplies, problems
 
 
+def read_spef(path):
+    ports = {}
+    section = None
+    with path.open() as handle:
+        for line in handle:
+            if line.startswith("*"):
+                if line.startswith("*D_NET"):
+                    break
+                section = line.split()[0]
+            elif section == "*PORTS" and line.strip():
+                words = line.split()
+                ports[words[0]] = SPEF_DIRECTIONS.get(words[1], words[1])
+    if not ports:
+        raise ViewError("no *PORTS section parsed")
+    return ports
+
+
+def read_sdc(path):
+    text = path.read_text()
+    names = set()
+    for match in re.finditer(r"get_ports \{([^}]*)\}", text):
+        names.update(match.group(1).split())
+    clocks = set(re.findall(r"^create_clock -name (\S+) ", text, re.M))
+    cases = dict((port, value) for value, port in re.findall(r"^set_case_analysis (\d) \[get_ports \{(\w+)\}\]", text, re.M))
+    if not clocks:
+        raise ViewError("no create_clock parsed")
+    return names, clocks, cases
+
+
 def read_pins(path):
     rows = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -266,6 +297,8 @@ def main():
         "chest.pins": read_pins,
     }
     readers.update({"chest_%s.lib" % corner: read_liberty for corner in CORNERS})
+    readers.update({"chest_%s.spef" % corner: read_spef for corner in CORNERS})
+    readers.update({"chest_%s.sdc" % mode: read_sdc for mode in MODES})
     views = {}
     for name, reader in readers.items():
         path = folder / name
@@ -303,6 +336,7 @@ def main():
         fail("ports", "chest.pins lists a port twice")
     for corner in CORNERS:
         others["chest_%s.lib" % corner] = views["chest_%s.lib" % corner][0]
+        others["chest_%s.spef" % corner] = views["chest_%s.spef" % corner]
     for name, ports in others.items():
         missing = sorted(set(signals) - set(ports))
         extra = sorted(set(ports) - set(signals))
@@ -319,6 +353,20 @@ def main():
     for corner in CORNERS:
         for problem in views["chest_%s.lib" % corner][2]:
             fail("liberty", "chest_%s.lib: %s" % (corner, problem))
+
+    # constraints of each mode
+    constraint_failures = len(failures)
+    for mode, value in MODES.items():
+        names, clocks, cases = views["chest_%s.sdc" % mode]
+        unknown = sorted(names - set(signals))
+        if unknown:
+            fail("constraints", "chest_%s.sdc names ports that the DEF lacks: %s" % (mode, ", ".join(unknown[:8])))
+        if clocks != {"clk", "pclk"}:
+            fail("constraints", "chest_%s.sdc creates the clocks %s, not clk and pclk" % (mode, sorted(clocks)))
+        if cases != {"scan_en": value, "test_mode": value}:
+            fail("constraints", "chest_%s.sdc holds %s, not scan_en and test_mode at %s" % (mode, cases, value))
+    if len(failures) == constraint_failures:
+        passed("constraints", "both modes name only ports of the DEF, create clk and pclk and hold scan_en and test_mode")
 
     # supplies
     supply_failures = len(failures)
