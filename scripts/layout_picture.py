@@ -25,9 +25,9 @@ UNITS = [
 GREY = "#b0b0b0"
 PHYSICAL = re.compile(r"^(TAPCELL|DECAP|FILLER)")
 
-# Cells that the layout adds for the clock tree and for repair stay grey, while
-# the anonymous cells of synthesis take the unit of the cells they share nets with.
-ADDED = re.compile(r"^(rebuffer|hold|load_slew|input|output|clkbuf|clkgate_enable|split|wire|place|max_cap|max_length)\d")
+# Synthesis leaves most cells unnamed (_123_), and the timing repair's remapped
+# gates too. They take the unit of the cells that share their nets. Cells that
+# the layout adds for the clock tree and for repair stay grey.
 SYNTHESIZED = re.compile(r"^(_\d+_|remap\d+)$")
 CLONE = re.compile(r"^clone_\d+_(.*)$")
 PROPAGATION_FANOUT = 12
@@ -178,7 +178,7 @@ def main():
     layers = {}
     styles = []
 
-    def layer(key, fill, frame=None, pattern=0, width=1, texts=False):
+    def layer(key, fill, frame=None, pattern=0, width=1):
         if key not in layers:
             index = layout.layer(len(layers) + 1, 0)
             layers[key] = index
@@ -193,7 +193,7 @@ def main():
         text.valign = 1
         top.shapes(key).insert(text)
 
-    # die and core outline
+    # die outline
     top.shapes(layer("die", "#ffffff", "#000000", 1, 2)).insert(db.Box(x0, y0, x1, y1))
 
     # standard cells by unit
