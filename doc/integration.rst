@@ -68,7 +68,7 @@ The hand-off set is built with ``make handoff``. From a clean checkout this runs
    * - ``chest.pins``
      - the pin-order file, described below
 
-Each model is written in a session with its own corner alone loaded (CHEST specification, Clock tree and hold). The models and the mode constraints come from ``constraints/chest.sdc`` without its ``set_driving_cell`` line, so that no arc can carry a driver on the clock port. The chip's own drivers take its place. Exceptions given with ``-to`` or ``-through`` are not in the models, which can make a model tighter than the constraints on those paths (the scan outputs' bounds among them).
+Each model is written in a session that loads its own corner alone (CHEST specification, Clock tree and hold). The models and the mode constraints come from ``constraints/chest.sdc`` without its ``set_driving_cell`` line, so that no arc can carry a driver on the clock port. The chip's own drivers take its place. Exceptions given with ``-to`` or ``-through`` are not in the models, which can make a model tighter than the constraints on those paths.
 
 The port budgets in the mode constraints count from the clock arrival at the block's registers, as sign-off times them. Each budget names, as its reference pin, the clock pin of the register that lies nearest the mean arrival of its clock at all three corners, so the constraints apply to ``chest.v`` together with the parasitics. The models already contain the block's clock tree, so a chip that reads the models times the ports against its own clock at ``clk`` and ``pclk``. On the fifo-1 layout, OpenSTA with ``chest.v``, the parasitics and ``chest_func.sdc`` gave setup +0.1 ps and hold +16.6 ps at the slow corner, as the flow's timing did, and hold +5.1 ps at the fast corner, where the flow's timing with the input drivers gave +2.2 ps.
 
