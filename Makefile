@@ -55,9 +55,13 @@ check-slack: $(VIEWS_OUT)/chest_slow.lib $(VIEWS_OUT)/chest_typical.lib $(VIEWS_
 ci: model-test check-function ci-flow
 
 # Power ratios and IR drop of the three runs on the routed netlist
+# POWER_SAIF names a folder of earlier activity files, so that only the
+# power, IR and report steps run.
+POWER_SAIF ?=
 power: $(VIEWS_OUT)/chest.spef
 	scripts/power_scenarios.sh --netlist $(VIEWS_OUT)/chest.v --def $(FINAL_OUT)/chest.def \
-	    --spef $(VIEWS_OUT)/chest.spef --bumps $(FLOORPLAN_OUT)/bumps.toml --out $(BUILD)/power --jobs $(THREADS)
+	    --spef $(VIEWS_OUT)/chest.spef --bumps $(FLOORPLAN_OUT)/bumps.toml --out $(BUILD)/power --jobs $(THREADS) \
+	    --reports $(BUILD)/handoff/power $(if $(POWER_SAIF),--saif $(POWER_SAIF))
 
 # Everything from a clean checkout: the flow to GDS and views, the sign-off
 # command, then the project's own checks. Each runs even if an earlier one

@@ -75,8 +75,9 @@ set enable_pins {fakeram_256x128 {ce_in} fakeram_256x64 {ce_in} fakeram7_64x256 
 set report [open $::env(IR_REPORT) w]
 puts $report "# scenario net worst_drop_mv worst_drop_pct"
 set supply $::env(IR_SUPPLY)
+set saif_dir [expr {[info exists ::env(IR_SAIF_DIR)] ? $::env(IR_SAIF_DIR) : $out}]
 foreach scenario $::env(IR_SCENARIOS) {
-    set saif $out/$scenario.saif
+    set saif $saif_dir/$scenario.saif
     if {![file exists $saif]} {
         error "ir_scenarios.tcl: $saif is missing"
     }
