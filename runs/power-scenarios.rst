@@ -89,3 +89,130 @@ The one-carrier miss
 At one carrier an RE arrives every 16 cycles, yet the clock tree draws 98% of its full-load power and the registers 63%, while the logic between them drops to a fifth. The units' clock gates open for a whole symbol, whatever the RE rate, so every register behind them is clocked every cycle of the symbol. Together the tree and the registers give 20.3 of the 23.3 mW. Meeting 40% needs gates that follow each pipeline stage's valid signal, so that at one carrier the stages are clocked only in the cycles that carry an RE. That is an RTL change after the freeze, with this run as its reason, and it was not made here. ``power_ratios`` stays in signoff/pending with the figure.
 
 Idle meets its bound with 3 points to spare. Two thirds of its standard-cell power is the clock tree up to the root gates.
+
+Reports by unit and drop maps
+-----------------------------
+
+The script now also writes the hand-off set into build/handoff/power: power by group and by unit for each run, the two ratios beside the three runs' standard-cell power, and the static drop of each rail at 1.25 times each run's power with its worst node and a drop map. ``--saif DIR`` (``make power POWER_SAIF=DIR``) takes the activity files of an earlier run and runs only the power, IR and report steps.
+
+Power is read per instance after each run's activity is loaded. The flat netlist keeps the hierarchical names of registers, macros and clock gates, but most logic and every clock buffer lose them, so we trace each unnamed cell to a unit. A clock buffer goes to the units whose clock pins lie below it, split by their number where it feeds several, and a gate copy goes with its gate. A logic cell goes to the units whose registers, macros or clock-gate enables its output reaches first, or else to those whose registers feed it, and a cell that reaches several units is split by their register counts. Only the fill, tap and decap cells stay untraced, and they draw nothing in the Liberty views. A register's clock-pin power is read in a second pass with its other pins held still, so that each gate's subtree can be given as the gate, its copies, the buffers below and the clock pins of its registers.
+
+Run "fifo-1 reports" is the report and IR steps of ``8e58d7f`` on the fifo-1 layout with the activity files of the whole run above, in two sessions of four threads (``--saif --sessions 2 --jobs 4``). It took 33 minutes and ended as the whole run did, with ``FAIL  one-carrier power ratio`` and ``PASS  IR drop``, and every figure it shares with that run is equal. The sums over the instances match ``report_power``'s groups to 0.01%::
+
+   run          clock tree  registers      logic      cells     macros
+   workload          9.891     16.840     16.386     43.116     69.402
+   one_carrier       9.721     10.568      3.056     23.344     69.393
+   idle              3.506      1.223      0.491      5.220     69.392
+
+Standard-cell power of each unit (mW), run fifo-1 reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - full load
+     - one carrier
+     - idle
+     - macros
+   * - ``u_fe``
+     - 1.53
+     - 1.73
+     - 0.87
+     - 0
+   * - ``u_acorr``
+     - 6.86
+     - 6.94
+     - 0.21
+     - 0
+   * - ``u_seq``
+     - 2.22
+     - 2.17
+     - 2.14
+     - 0
+   * - ``u_apb``
+     - 0.11
+     - 0.12
+     - 0.12
+     - 0
+   * - ``u_cdc``
+     - 0.05
+     - 0.05
+     - 0.05
+     - 0
+   * - ``u_pbuf``
+     - 1.06
+     - 0.77
+     - 0.71
+     - 32.79
+   * - ``u_win``
+     - 1.29
+     - 1.74
+     - 0.05
+     - 0
+   * - ``g_lane[0]``
+     - 10.43
+     - 2.89
+     - 0.20
+     - 8.19
+   * - ``g_lane[1]``
+     - 10.00
+     - 2.63
+     - 0.30
+     - 8.19
+   * - ``u_trk``
+     - 6.76
+     - 1.49
+     - 0.33
+     - 4.10
+   * - ``u_out``
+     - 2.80
+     - 2.83
+     - 0.26
+     - 16.13
+   * - all units
+     - 43.12
+     - 23.34
+     - 5.22
+     - 69.40
+
+The lanes and the tracker fall to a quarter of their full-load power at one carrier, but the front end, autocorrelation, window and output do not fall at all. Their root gates' subtrees draw more at one carrier than at full load (u_acorr 5.43 against 2.58 mW, u_out 2.16 against 1.60, u_win 1.45 against 1.00, u_fe 1.03 against 0.46), so these gates are open for a larger share of the one-carrier run than of the full-load run. These four subtrees alone give 10.1 of the 23.3 mW, so valid-following gates in these four units are where the one-carrier ratio can be won. From the one-carrier report::
+
+   u_acorr: clock tree 2.4797 mW, of which above the outermost gates 0.0823 mW
+     gate                                   copies buffers  regs    gates  buffers clk pins    total
+     u_acorr.u_root_gate.u_clock_gate.u_icg      1     345  4692   0.0375   2.3600   3.0340   5.4315
+
+In idle the sequencer draws 2.14 of the 5.22 mW. It has no root gate, and its clock tree above its 80 field and queue gates, with their copies, runs every cycle at 1.37 mW in all three runs.
+
+Static drop at 1.25 times each run's power, run fifo-1 reports, against 3% (21 mV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VSS
+     - worst node of VDD
+     - worst node of VSS
+   * - ``workload``
+     - 11.31 mV (1.62%)
+     - 11.67 mV (1.67%)
+     - edge cell at (96.39, 135.81), on the west side of the FIFO pair
+     - ``clkbuf_leaf_37_clk`` at (54.59, 85.86)
+   * - ``one_carrier``
+     - 9.63 mV (1.38%)
+     - 10.68 mV (1.53%)
+     - ``clkbuf_leaf_41_clk`` at (100.98, 85.59)
+     - ``clkbuf_leaf_37_clk``
+   * - ``idle``
+     - 9.38 mV (1.34%)
+     - 10.43 mV (1.49%)
+     - ``clkbuf_leaf_41_clk``
+     - ``clkbuf_leaf_37_clk``
+
+Both worst clock buffers sit at the north ends of channels in the south macro row. The maps of the full-load run are below, and those of the other runs are doc/images/drop_map_one_carrier_*.png and drop_map_idle_*.png. Each shows the worst drop in every square micron on one colour scale shared by all six maps, with the rail's extent in black, the macros outlined in grey and the worst node in a black square.
+
+.. image:: ../doc/images/drop_map_workload_VDD.png
+
+.. image:: ../doc/images/drop_map_workload_VSS.png
+
+The hand-off check was seen to fail on a copy of these results with one drop map and one unit's figures taken out (``FAIL  hand-off report lacks drop map idle.VSS.png`` and ``... lacks figures of u_fe in workload``). Not checked: the whole script from the netlist bench on has not been run since these changes (only the power, IR and report steps, on saved activity), and the attribution of shared clock buffers and multi-unit logic is a split by counts, not a measurement.

@@ -45,7 +45,7 @@ Closed: the specification, interface and design review table (doc/); the referen
 
 Open:
 
-- the one-carrier power ratio is 54.1% against 40% (`power_ratios` in `signoff/pending`). The units' clock gates stay open for a whole symbol, so at one RE in 16 cycles the clock tree and the registers draw nearly what they draw at full load. Gates that follow each pipeline stage's valid signal are needed, which is an RTL change after the freeze with runs/power-scenarios.rst as its reason;
+- the one-carrier power ratio is 54.1% against 40% (`power_ratios` in `signoff/pending`). The units' clock gates stay open for a whole symbol, so at one RE in 16 cycles the clock tree and the registers draw nearly what they draw at full load. The breakdown by unit puts 10.1 mW of it in the root-gate subtrees of the autocorrelation, output, window and front end, which draw more than at full load. Gates that follow each pipeline stage's valid signal are needed, which is an RTL change after the freeze with runs/power-scenarios.rst as its reason;
 - `make signoff` has not been run on this commit's layout. On fifo-1 the sign-off command's slack, electrical, equiv, rtl, structure, grid, ir, placement, routing and rebuilt checks passed in one run, and DRC, LVS, gate-level simulation, crossings and the rest were last run on the gates-4 layout. The record file runs/signoff.csv holds the figures of an earlier `--record` run on the gates-4 layout and lacks five figures, so the record check failed in the make signoff run (`chest:record:*` in `signoff/pending`). A `--record` run on fifo-1 passed every check it reached (bench, size, placement, routing, power, slack, ir) and was stopped in the exceptions check for time, before it wrote the file;
 - global-route overflow of 51 tracks on 50 edges over the west FIFO macro and south-east of the state macro; the detailed router clears it (`flow_global_overflow` in `signoff/pending`);
 - setup slack is +0.1 ps in the flow and +4.4 ps at sign-off, and hold +2.2 ps in the flow at the fast corner, so a small change of placement can bring a miss back. Moving the FIFO macros by under a micron cost 29 ps at placement, which the ECO then recovered;
