@@ -153,8 +153,8 @@ PYTHON
 fi
 
 # Power at the typical corner and the static drop of each run at its own
-# power, side by side in at most $sessions sessions: one for power, the rest
-# sharing the IR runs.
+# power, side by side: one session for power, and the IR runs shared by
+# $sessions - 1 others, or by one.
 libs="$libs $(ls "$platform"/lib/NLDM/{fakeram_256x128,fakeram_256x64,fakeram7_64x256,fakeregfile_64x64}.lib)"
 PLATFORM_DIR=$platform POWER_LIBS="$libs" POWER_DEF=$def POWER_SPEF=$spef POWER_OUT=$out POWER_SAIF_DIR=$saif_dir \
     POWER_SCENARIOS="$scenarios" SDC=constraints/chest.sdc \
