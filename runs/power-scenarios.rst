@@ -97,7 +97,7 @@ The script now also writes the hand-off set into build/handoff/power: power by g
 
 Power is read per instance after each run's activity is loaded. The flat netlist keeps the hierarchical names of registers, macros and clock gates, but most logic and every clock buffer lose them, so we trace each unnamed cell to a unit. A clock buffer goes to the units whose clock pins lie below it, split by their number where it feeds several, and a gate copy goes with its gate. A logic cell goes to the units whose registers, macros or clock-gate enables its output reaches first, or else to those whose registers feed it, and a cell that reaches several units is split by their register counts. Only the fill, tap and decap cells stay untraced, and they draw nothing in the Liberty views. A register's clock-pin power is read in a second pass with its other pins held still, so that each gate's subtree can be given as the gate, its copies, the buffers below and the clock pins of its registers.
 
-Run "fifo-1 reports" is the report and IR steps of ``8e58d7f`` on the fifo-1 layout with the activity files of the whole run above, in two sessions of four threads (``--saif --sessions 2 --jobs 4``). It took 33 minutes and ended as the whole run did, with ``FAIL  one-carrier power ratio`` and ``PASS  IR drop``, and every figure it shares with that run is equal. The sums over the instances match ``report_power``'s groups to 0.01%::
+Run "fifo-1 reports" is the report and IR steps of ``8e58d7f`` on the fifo-1 layout with the activity files of the whole run above, in two sessions of four threads (``--saif --sessions 2 --jobs 4``). It took 33 minutes and ended as the whole run did, with ``FAIL  one-carrier power ratio`` and ``PASS  IR drop``, and every figure it shares with that run is equal. The sums over the instances match ``report_power``'s groups within 0.02%::
 
    run          clock tree  registers      logic      cells     macros
    workload          9.891     16.840     16.386     43.116     69.402
