@@ -256,7 +256,7 @@ HANDOFF_FILES = chest.odb chest.def chest.gds chest.lef chest.v chest_pg.v chest
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py
 
 handoff: $(FINAL_OUT)/chest.gds views $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/chest_$(mode).sdc)
-	rm -rf $(HANDOFF_OUT)
+	rm -f $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_FILES) manifest.txt)
 	mkdir -p $(HANDOFF_OUT)
 	cp $(FINAL_OUT)/chest.odb $(FINAL_OUT)/chest.def $(FINAL_OUT)/chest.gds $(HANDOFF_OUT)/
 	cp $(addprefix $(VIEWS_OUT)/,chest.lef chest.v chest_pg.v chest.pins) $(HANDOFF_OUT)/
@@ -269,6 +269,9 @@ handoff: $(FINAL_OUT)/chest.gds views $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/
 	    echo "# file bytes commit sha256"; \
 	    for file in $(HANDOFF_FILES); do \
 	        echo "$$file $$(stat -c %s $$file) $$commit $$(sha256sum $$file | cut -d' ' -f1)"; \
+	    done; \
+	    for file in $$(find power -type f 2>/dev/null | sort); do \
+	        echo "$$file $$(stat -c %s $$file) $$(cat power/commit.txt 2>/dev/null || echo unknown) $$(sha256sum $$file | cut -d' ' -f1)"; \
 	    done; } > manifest.txt
 	@echo "handoff: $(words $(HANDOFF_FILES)) files and manifest.txt in $(HANDOFF_OUT)"
 

@@ -263,5 +263,6 @@ if [ -n "$reports" ]; then
       --saif "$saif_dir" --idle-limit "$idle_limit" --carrier-limit "$carrier_limit" --drop-limit "$drop_limit" \
       || status=1
   cp "$out/ratios.txt" "$out/ir_check.txt" "$reports/"
+  git rev-parse HEAD > "$reports/commit.txt"
 fi
 exit $status
