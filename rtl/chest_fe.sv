@@ -155,13 +155,16 @@ module chest_fe
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic cut;
+      logic [63:0] slot_groups;
       case (match.slots[slot].bundle)
         2'd0: cut = 1'b1;
         2'd1: cut = !in_group_rb[0];
         2'd2: cut = in_group_rb == 3'd0 || in_group_rb == 3'd3;
         default: cut = in_group_rb == 3'd0;
       endcase
-      member[slot] = known && match.slots[slot].valid && match.slots[slot].groups[in_group];
+      // in_group counts on past group 45 in a symbol longer than N_RB
+      slot_groups = 64'(match.slots[slot].groups);
+      member[slot] = known && match.slots[slot].valid && slot_groups[in_group];
       segment[slot] = member[slot] && rb_start
                       && ((in_group_rb == 3'd0 && !previous_member[slot])
                           || (!match.slots[slot].contiguous && cut));

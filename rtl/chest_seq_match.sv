@@ -342,10 +342,17 @@ module chest_seq_match
     end
   end
 
+  logic [15:0][8:0] rb_table;
+
+  always_comb begin
+    rb_table = '0;
+    rb_table[CONTEXTS-1:0] = rb_count;
+  end
+
   always_ff @(posedge clk) begin
     if (match_valid) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_rbs[slot] <= current_slots[slot].valid ? rb_count[current_slots[slot].context_index] : '0;
+        slot_rbs[slot] <= current_slots[slot].valid ? rb_table[current_slots[slot].context_index] : '0;
       end
     end
     if (sum_ready) begin

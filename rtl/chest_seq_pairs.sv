@@ -112,8 +112,15 @@ module chest_seq_pairs
   context_cfg_t      select_cfg;
   logic [8:0]        select_rbs;
   logic [GROUPS-1:0] in_range;
+  context_cfg_t [15:0] context_table;
 
-  assign select_cfg = context_cfg[select];
+  // select has no reset, so it can hold 12 to 15 before the first pick
+  always_comb begin
+    context_table = '0;
+    context_table[CONTEXTS-1:0] = context_cfg;
+  end
+
+  assign select_cfg = context_table[select];
   assign select_rbs = carrier_cfg[select_cfg.carrier].rbs;
 
   always_comb begin

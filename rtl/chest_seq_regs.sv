@@ -91,9 +91,13 @@ module chest_seq_regs
   logic context_free;
   logic refuse;
   logic accept;
+  logic [15:0] free_contexts;
 
+  // The index has 16 values for 12 contexts. The unused ones come with no
+  // hit_context and read zero here.
   assign all_idle = enable == '0 && busy == '0;
-  assign context_free = !enable[context_index] && !busy[context_index];
+  assign free_contexts = 16'(~enable & ~busy);
+  assign context_free = free_contexts[context_index];
   assign refuse = write && (((hit_carrier || hit_threshold) && !all_idle)
                             || (hit_context && !context_free)
                             || (hit_coef_data && !datapath_idle));
@@ -134,8 +138,14 @@ module chest_seq_regs
   carrier_cfg_t read_carrier;
   logic [7:0]   coef_address;
   logic [CONTEXTS-1:0] refused;
+  context_cfg_t [15:0] context_table;
 
-  assign read_context = context_cfg[context_index];
+  always_comb begin
+    context_table = '0;
+    context_table[CONTEXTS-1:0] = context_cfg;
+  end
+
+  assign read_context = context_table[context_index];
   assign read_carrier = carrier_cfg[address[3:2]];
 
   always_comb begin

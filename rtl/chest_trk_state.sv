@@ -478,11 +478,24 @@ module chest_trk_state
   assign finish_clear = (finish_state == FINISH_WRITE) & finish_granted;
   assign finish_active = finish_state != FINISH_IDLE;
 
+  // shifts of the 16 context numbers that an order entry can hold
+  logic [15:0][3:0] cov_shifts;
+  logic [15:0][3:0] average_shifts;
+
+  always_comb begin
+    cov_shifts = '0;
+    average_shifts = '0;
+    for (int index = 0; index < CONTEXTS; index++) begin
+      cov_shifts[index] = context_cfg[index].cov_shift;
+      average_shifts[index] = context_cfg[index].average_shift;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (finish_state == FINISH_IDLE) begin
       finish_context <= next_context;
-      finish_cov_shift <= context_cfg[next_context].cov_shift;
-      finish_average_shift <= context_cfg[next_context].average_shift;
+      finish_cov_shift <= cov_shifts[next_context];
+      finish_average_shift <= average_shifts[next_context];
       fetch_value <= '0;
       result_value <= '0;
     end else begin

@@ -213,10 +213,21 @@ module chest_win
   assign edge_word = active_pilot < 10'd3 || active_left < 10'd4;
   assign shift_due = active_phase == SHIFT_PHASE && !active_step && active_left != '0;
 
-  // first item of the ready segment
-  logic [4:0] start_set;
+  // first item of the ready segment, with a zero slot 3 that is never chosen
+  logic [3:0][4:0] ready_sets;
+  logic [3:0][1:0] ready_coresets;
+  logic [4:0]      start_set;
 
-  assign start_set = ready_desc.slots[ready.slot].set;
+  always_comb begin
+    ready_sets = '0;
+    ready_coresets = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      ready_sets[slot] = ready_desc.slots[slot].set;
+      ready_coresets[slot] = ready_desc.slots[slot].coreset;
+    end
+  end
+
+  assign start_set = ready_sets[ready.slot];
 
   // The switch of segments selects last, because it waits for the sets.
   assign item_go = continue_go | switch_segment;
@@ -370,7 +381,7 @@ module chest_win
       lane_item.symbol_last <= active_symbol_last && segment_done;
     end
     segment.carrier <= ready_desc.carrier;
-    segment.coreset <= ready_desc.slots[ready.slot].coreset;
+    segment.coreset <= ready_coresets[ready.slot];
     segment.symbol <= ready_desc.symbol;
     segment.first_rb <= ready.first_rb;
     segment.rbs <= ready.rbs;

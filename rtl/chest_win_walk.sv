@@ -45,7 +45,9 @@ module chest_win_walk
   // descriptor being walked
   symbol_desc_t           desc;
   logic                   desc_valid;
-  logic [2:0][GROUPS-1:0] slot_groups;
+  logic [3:0][GROUPS-1:0] slot_groups;
+  logic [3:0][1:0]        slot_bundle;
+  logic [3:0]             slot_contiguous;
   logic [GROUPS-1:0]      held;
   logic [GROUPS-1:0]      in_range;
 
@@ -54,7 +56,14 @@ module chest_win_walk
 
   for (genvar index = 0; index < SLOTS; index++) begin : g_slot
     assign slot_groups[index] = desc.slots[index].valid ? desc.slots[index].groups : '0;
+    assign slot_bundle[index] = desc.slots[index].bundle;
+    assign slot_contiguous[index] = desc.slots[index].contiguous;
   end
+
+  // slot number 3 is never chosen
+  assign slot_groups[3] = '0;
+  assign slot_bundle[3] = '0;
+  assign slot_contiguous[3] = 1'b0;
 
   assign held = slot_groups[0] | slot_groups[1] | slot_groups[2];
 
@@ -122,8 +131,8 @@ module chest_win_walk
 
       SELECT: begin
         slot_left <= remaining & slot_groups[slot];
-        bundle_size <= bundle_rbs(desc.slots[slot].bundle);
-        contiguous <= desc.slots[slot].contiguous;
+        bundle_size <= bundle_rbs(slot_bundle[slot]);
+        contiguous <= slot_contiguous[slot];
       end
 
       MEASURE: begin
