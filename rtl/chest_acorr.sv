@@ -499,29 +499,42 @@ module chest_acorr
     .set_value
   );
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The gate opens one cycle after its enable, so every input event needs
   // fe_active or own work in the cycle before.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     (pilot_valid | pilots_start | pilots_end) |-> $past(fe_active | engine_busy | end_pending | select_busy));
 
   // The operand flops are clear whenever the arriving pilot is multiplied.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     (direct_operand != '0) |-> (current == '0) && (second_operand == '0));
 
   // Phase 0 multiplies the head of the FIFO, through both copies.
   for (genvar component = 0; component < 8; component++) begin : g_head_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
       take |-> first_source[component] == {2{head.data[16*component +: 16]}});
   end
 
   // The FIFO covers the front end's start-up burst only.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     push |-> (fill < FILL_BITS'(DEPTH)));
 
   // The next symbol's first pilot must come after the bank has read the
   // previous sums and the deferred clear has been applied, that is at least
   // nine cycles after pilots_end when the engine was idle.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     pilot_valid |-> ~clear & ~clear_pending & ~select_reading & ~end_pending);
 
 endmodule

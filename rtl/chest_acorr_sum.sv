@@ -123,10 +123,23 @@ module chest_acorr_sum
     end
   end
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A register is never read while its previous update or a clear is still
   // on the way.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(clear & ((|read_pick) | (|pick) | (|write_pick))));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ((read_pick & pick) | (read_pick & write_pick)) == '0);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (pick & write_pick) == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) ~(clear & ((|read_pick) | (|pick) | (|write_pick))));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) ((read_pick & pick) | (read_pick & write_pick)) == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (pick & write_pick) == '0);
 
 endmodule

@@ -182,8 +182,21 @@ module chest_fe
     end
   end
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // only the RB 0 pilot can arrive before the match
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !known && in_rb != '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(push && !known && in_rb != '0));
 
   logic [127:0]          head_data;
   logic [PILOT_BITS-1:0] head_index;

@@ -123,7 +123,20 @@ module chest_fe_queue
   assign head_segment = tag[0].segment;
   assign head_last = tag[0].last;
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && write_index == 3'(DEPTH)));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && count == '0));
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(push && write_index == 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(pop && count == '0));
 
 endmodule

@@ -304,16 +304,29 @@ module chest_lane
   assign lane_result.slot = sideband[MAC_STAGES-1].slot;
   assign lane_result.symbol_last = sideband[MAC_STAGES-1].symbol_last;
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Coefficient writes come only while the datapath is idle. Shifts address
   // the active segment, preloads the next, and no shift meets a copy.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(coef_write_valid && lane_item.valid));
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(shift && copy));
       assert (!(shift && broadcast_delay.bank != active_bank));
       assert (!(preload && broadcast_delay.bank == active_bank));
@@ -322,7 +335,7 @@ module chest_lane
 
   // a held pilot is not replaced while its item is in the multiply-add
   always_ff @(posedge gated_clock) begin
-    if (!reset && item.valid && item.pilot_re) begin
+    if (!reset && reset_seen && item.valid && item.pilot_re) begin
       for (int stage = 0; stage < MAC_STAGES - 1; stage++) begin
         assert (!(sideband[stage].valid && sideband[stage].pilot_re &&
                   sideband[stage].entry == pilot_entry));

@@ -370,9 +370,22 @@ module chest_out
 
   assign est_valid = word_valid & ~reset;
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no overflow of the FIFO or the word queue
   always_ff @(posedge gated_clock) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(push && stored == 7'(FIFO_DEPTH)));
       assert (!(skid_count == 2'd3 && chosen.skid_count == 2'd0));
     end

@@ -87,9 +87,22 @@ module chest_pbuf
 
   assign read_miss = missed[1];
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the window unit reads only pilots that the stream has already written
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(miss && read_index == write_index));
     end
   end

@@ -282,8 +282,21 @@ module chest_seq_queue
   // bound exactly.
   assign pace_hold = hold_words || hold_other || !(unissued_within || (unissued_near && issue));
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // queue invariants
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(desc_pop && count == '0));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(set_valid && !set_found));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(desc_pop && count == '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(set_valid && !set_found));
 
 endmodule

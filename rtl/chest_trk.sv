@@ -285,19 +285,32 @@ module chest_trk
   assign busy = start_held | (symbol_count != 2'd0) | (|flight_valid) | state_busy | output_busy | (|occasion_done);
   assign trk_idle = ~busy;
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // residual_end closes the symbol whose residuals came before it
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(residual_valid & residual_end));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(residual_end & symbol_blank[0] & (symbol_count != 2'd0)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) ~(residual_valid & residual_end));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) ~(residual_end & symbol_blank[0] & (symbol_count != 2'd0)));
 
   // A symbol must not start filling a set whose write-back has not finished.
   // Symbols of one set are two apart, and a symbol takes at least 12 x 24
   // input cycles, so this holds with a wide margin.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) residual_valid |-> ~set_pending[fill_set]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) residual_valid |-> ~set_pending[fill_set]);
 
   // A slot of the next symbol must not reach a ring that the write-back of
   // the symbol before has not emptied yet.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) value_valid |-> ~(|(ring_pending[~value_set] & value_ring_select)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) value_valid |-> ~(|(ring_pending[~value_set] & value_ring_select)));
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> (symbol_count != 2'd3) | symbol_end);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) take |-> (symbol_count != 2'd3) | symbol_end);
 
 endmodule

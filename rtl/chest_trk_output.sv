@@ -147,7 +147,20 @@ module chest_trk_output
   assign cov_last = cov_beat == 2'd3;
   assign busy = (state != OUTPUT_IDLE) | (|pending);
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the oldest matrix in the order queue is always a pending one
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (|pending) |-> pending[oldest_context]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (|pending) |-> pending[oldest_context]);
 
 endmodule

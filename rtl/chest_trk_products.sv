@@ -248,7 +248,20 @@ module chest_trk_products
     value_set <= reduced_set;
   end
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A residual's beats must not overlap the next one's.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) residual_valid |-> ~(|beat_active[BEATS-2:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) residual_valid |-> ~(|beat_active[BEATS-2:0]));
 
 endmodule

@@ -604,17 +604,30 @@ module chest_trk_state
 
   assign busy = (|job_valid) | back_active | any_request | finish_active | divider_busy | (tag_waiting != TAG_NONE) | (tag_returned != TAG_NONE);
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) job_push |-> ~(&job_valid) | job_done);
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) job_push |-> ~(&job_valid) | job_done);
 
   // A job's ending contexts are queued before the next job starts, and every
   // finish request has its context queued.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) job_start |-> ending == '0);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~((ending != '0) & (order_write + 4'd1 == order_output)));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) any_request & ~finish_active & (ending == '0) |-> order_finish != order_write);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) job_start |-> ending == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) ~((ending != '0) & (order_write + 4'd1 == order_output)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) any_request & ~finish_active & (ending == '0) |-> order_finish != order_write);
 
   // A context's next occasion must not start writing its running sums
   // before the finish of the previous one has read them.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     (back_write & process_entry.starts_occasion)
       |-> ~finish_request[process_entry.context_index] & ~(finish_active & (finish_context == process_entry.context_index)));
 

@@ -422,10 +422,23 @@ module chest_win
     end
   end
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Shift words come from the head, whose pilots are complete. A word past
   // the segment's end makes no read, so the pilot buffer returns zero for it.
   always_ff @(posedge gated_clock) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(fetch[2].valid && !fetch[2].preload && !fetch[2].zero && pbuf_read_miss));
       assert (!(fetch[0].valid && fetch[0].zero && pbuf_read));
     end
@@ -433,7 +446,7 @@ module chest_win
 
   // the sequencer moves the next symbol to the head on a pop
   property pop_moves_next;
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
       desc_pop && desc_next_valid |=>
         desc_head_valid && desc_head.carrier == $past(desc_next.carrier) &&
         desc_head.symbol == $past(desc_next.symbol) && desc_head.half == $past(desc_next.half);

@@ -238,9 +238,22 @@ module chest_win_walk
   assign segment_which = which;
   assign idle = state == WAIT;
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the head is only popped after the walker has left it
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(pop && !which));
     end
   end
