@@ -12,13 +12,15 @@ EQUIV_SCAN_PORTS ?= scan_out
 
 .PHONY: equiv
 
-# Findings of x (reads past the end of an array) make the golden's x a don't-care.
-# The clocks are asynchronous, so glitch and crossing rules are off here and left
-# to the sign-off crossing check. Scan is held off, and the scan outputs, which
-# the RTL ties low, are taken off both designs. eqcheck relates no registers
-# across the tree builder's clock-gate copies, so it reads the netlist with each
-# group of copies merged back into one gate, which the script does only where
-# the copies' clock, enable and test enable come from the same nets.
+# The RTL reads no array past its end, so gatesyn ref reports no such finding,
+# and the job keeps eqcheck's default for the reference's x: the netlist must
+# agree whatever value an x takes. The clocks are asynchronous, so glitch and
+# crossing rules are off here and left to the sign-off crossing check. Scan is
+# held off, and the scan outputs, which the RTL ties low, are taken off both
+# designs. eqcheck relates no registers across the tree builder's clock-gate
+# copies, so it reads the netlist with each group of copies merged back into
+# one gate, which the script does only where the copies' clock, enable and test
+# enable come from the same nets.
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_OUT)
 	mkdir -p $(EQUIV_OUT)/in
@@ -37,7 +39,6 @@ equiv: $(EQUIV_NETLIST)
 	    echo "verilog_design2_top: 'chest'"; \
 	    echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(STANDARD_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
 	    echo "mode: replace"; \
-	    echo "golden_x: dont_care"; \
 	    echo "coarse_cells: true"; \
 	    echo "clock: ['clk', 'pclk']"; \
 	    echo "control_rule: off"; \
