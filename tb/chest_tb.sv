@@ -188,6 +188,7 @@ module chest_tb;
   int           cov_next_beat = 0;
   logic [3:0]   cov_matrix_context = '0;
   longint       first_cov_valid_cycle = -1;
+  int           cov_block_phase = -1;
 
   // Latency
   pending_symbol_t pending[$];
@@ -878,8 +879,11 @@ module chest_tb;
     bit cov_taken;
     if (checks_on && $isunknown(cov_valid))
       fail("cov_valid is unknown");
-    if (first_cov_valid_cycle < 0 && checks_on && cov_valid === 1'b1)
+    // The covblock run holds cov_ready low from the first cov_valid of each phase
+    if (cov_block_phase != stim_phase && checks_on && cov_valid === 1'b1) begin
       first_cov_valid_cycle = cycle;
+      cov_block_phase = stim_phase;
+    end
     cov_taken = cov_valid === 1'b1 && cov_ready === 1'b1;
     if (cov_ready !== 1'b1)
       cov_low_cycles++;

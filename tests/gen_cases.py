@@ -702,6 +702,27 @@ def covblock():
     the last RE of the second symbol is held at re_ready until the first matrix has left""")
     case.symbol(0, 0, 0, 0)
     case.symbol(0, 0, 1, 0)
+    case.settle()
+
+    # Context 7 ends its occasion in symbol 1 and holds the output, context 4
+    # ends in symbol 2, and contexts 6 and 2 end in symbol 3. Once 7 has left,
+    # the pending 4 must go before the lower 2, because its symbol came first.
+    case.write(ENABLE, 0)
+    shift = noise_shift(case.signals[0])
+    layout = ((7, 3, 1, full_band(48)), (4, 0, 2, full_band(48)), (2, 1, 3, groups(0, 1, 2, 3)),
+              (6, 2, 3, groups(4, 5, 6, 7)))
+    for k, coreset, first, bitmap in layout:
+        case.context(k, cfg_word(0, coreset=coreset, first=first, duration=1, cov_shift=shift),
+                     bitmap, 300 + k, occ_word(0))
+    case.write(ENABLE, sum(1 << k for k, _, _, _ in layout))
+    case.wait(64)
+    case.phase("""slot 2: contexts 7, 4 and then 6 and 2 end their occasions in symbols 1, 2 and 3,
+    while the testbench holds cov_ready low again: the matrices leave for contexts 7, 4, 2 and 6""")
+    first_beats = len(case.cov)
+    for symbol in (1, 2, 3):
+        case.symbol(0, 0, 2, symbol)
+    order = [int(line.split()[1]) for line in case.cov[first_beats:] if line.split()[2] == "0"]
+    assert order == [3, 0, 1, 2], order
     case.end()
     return case
 
