@@ -177,7 +177,58 @@ These changes to the architecture came from implementation and have not yet had 
      - every run
    * - Covariance matrices leave in the order their occasions finish (symbol order, then ascending context within a symbol).
      - Context order among pending matrices depended on ``cov_ready`` and the divider's timing and could not be predicted from the streams.
-     - ``covblock``; no run yet holds two pending matrices from different symbols with the higher context first
+     - ``covblock``: in its second phase the matrices of context 4 and of the lower context 2 from the next symbol are pending together, and they leave as 7, 4, 2, 6
    * - A symbol whose contexts hold no RB below N_RB ends its occasions with n = 0.
      - Such a context never got its matrix and stayed busy.
      - ``empty``
+
+Changes after the RTL freeze
+----------------------------
+
+These changes keep the function of the frozen RTL. Every run gives the same estimates and matrices before and after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - covered by
+   * - Each array that an index can pass is read through a copy padded with zeros to the index's full range: the context tables, enables and busy bits under a 4-bit context number (``chest_seq_regs``, ``chest_seq_pairs``, ``chest_seq_match``, ``chest_trk_state``), the 46-bit group map under the 6-bit group counter (``chest_fe``) and the three slots under a 2-bit slot number (``chest_win``, ``chest_win_walk``).
+     - Past the end, simulation gives x and the netlist any value, so the equivalence proof had to accept any netlist value where the RTL had x. The padded entries are reached only where the old read was masked or unused.
+     - equivalence proof of the synthesized netlist with the reference's x free (runs/bounds.rst); every run
+   * - Every assertion waits until its module's synchronized reset has been high once.
+     - From a random start state the assertions fired at time zero, while the reset guard still read a random 0.
+     - every run; RTL runs from random start states (runs/bounds.rst)
+
+Surviving mutants
+-----------------
+
+Six mutants of the sign-off draw survived the benches. Each was applied by hand to a copy of the RTL and all twelve runs passed with it. None changes what the ports show in the design as built (LANES = 2), so no test can catch it, and the reason is given below. Where the reason rests on a timing margin, the margin was measured over all twelve runs with a probe in a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - number
+     - mutant
+     - why no run can fail
+   * - 4, all
+     - ``chest_win.sv:410``: ``busy`` stuck at 0 in ``!busy``, so ``filter_idle`` stays high
+     - ``filter_idle`` is read only in ``datapath_idle`` (STATUS[16] and the COEF_DATA3 rule), which also needs every context idle. The window works only for running contexts, and a running context stays busy until the tracker has computed its matrix, well after the window's last item. No run had the window busy while every other term of ``datapath_idle`` was idle.
+   * - 22, all
+     - ``chest_ram_64x256.sv:28``: ``~write`` stuck at 1, so the output register also loads after a write
+     - The macro returns the old word on a write, and the register then loads it two cycles later. Every reader of the state data (write-back, finish, covariance output) takes it only in the cycle in which its read tag returns, two cycles after its own read, and the register holds the word of that read in exactly that cycle.
+   * - 92, control
+     - ``chest_fe_queue.sv:83``: ``shift`` stuck at 0 in the data gate of entry 2
+     - Entry 2 shifts only when four pilots are queued. The Gold seeds are ready a fixed eight cycles after the match, which is four cycles into the symbol, and pilots come at most one in four REs, so the queue holds at most three pilots when it pops (measured: three at most).
+   * - 94, control
+     - ``chest_acorr_select.sv:62``: ``step <= 4'd5`` inverted in ``reading``
+     - The mutant applies the next symbol's clear at once up to step 5 and defers one that comes in steps 6 to 9. The next symbol's ``pilots_start`` comes at step 5 at the earliest, because the last pilot lies two REs before the last RE and the match takes a fixed time (measured: 5 at the earliest), and step 5 is the last cycle that reads the sums. A deferred clear lands at most four cycles after ``pilots_start``, while the first pilot of that symbol waits for its Gold seeds, seven cycles or more after it.
+   * - 99, control
+     - ``chest_win.sv:175``: the preload in the last fetch stage left out of ``preload_in_flight``
+     - At LANES = 2 a segment of R RBs lasts 24R cycles, while the next segment's preload needs at most five reads, and the first segment of a symbol waits for its sets, which come after every pilot of the symbol has been written. The preload is therefore always through the fetch stages before the switch is due (measured: in no switch of any run would the mutant have switched a cycle earlier). At LANES = 4 the term is needed.
+   * - 100, control
+     - ``chest_seq_pairs.sv:248``: ``count_valid`` stuck at 1 in the order update of contexts 10 and 11
+     - Outside reset the count stage holds row 11 only while that row is valid, because the pick is 0 when no row is pending. In reset the row number can be stale, but reset marks every row pending, so the pair is computed again before any context can be configured.
+

@@ -336,3 +336,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,579
      - `make-signoff-3 <make-signoff-3.rst>`_
+   * - bounds, reads inside their arrays and assertion guard
+     - 6dee3f9
+     - synthesis (100,469 cells) and equivalence with the reference's x free
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 31,607 (synthesized)
+     - `bounds <bounds.rst>`_

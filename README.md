@@ -50,8 +50,8 @@ Open:
 - global-route overflow of 51 tracks on 50 edges over the west FIFO macro and south-east of the state macro; the detailed router clears it (`flow_global_overflow` in `signoff/pending`);
 - setup slack is +0.1 ps in the flow and +4.4 ps at sign-off, and hold +2.2 ps in the flow at the fast corner, so a small change of placement can bring a miss back. Moving the FIFO macros by under a micron cost 29 ps at placement, which the ECO then recovered;
 - the clock tree hangs the root gates' enable flops on the leaves, not on the gate's input net as the plan says, because there their enable logic misses setup;
-- nine reads in the sequencer, front end, window and tracker can index past the end of an array, where simulation gives x and the netlist any value; the equivalence job therefore takes the RTL's x as a don't-care;
-- weaknesses found: the tracker's rings rely on symbol spacing (5 cycles of margin at LANES = 4) rather than an interlock, and the front end reads the sequencer's match in place on a timing argument; both are covered by assertions or runs, not by proof. No run yet holds two pending covariance matrices from different symbols with the higher context first. The bump feed points are a committed copy that must be refreshed (`make bumps`) whenever the netlist changes the die, which the rebuilt check enforces. The design's assertions fire at time zero from a random start state, before the reset has reached their guard. The equivalence proof in CI reads the routed netlist with the clock-gate copies merged back, a step that its script checks on the copies' inputs; the sign-off command's equiv and rtl checks read the netlist as it is. Six mutants survive the benches (two of all, four of the control logic, named by the sign-off mutants check). The FIFO register file's Liberty view draws about 8 mW, far above the specification's 1.2 mW for IR, and the sign-off drop uses the Liberty figure. The short rows in the pilot columns' channels reach a strap only 4.2 to 5.4 um from their far end, as the FIFO channel's did, but their cells draw little. The full-load power is taken over a steady-state window of 30,000 cycles, not the whole run. The `selection` run reaches the latency limit of 24 exactly.
+- the RTL changes after the freeze (reads padded to the full range of their index, assertions held until the first reset; doc/design_review.rst) synthesize to 100,469 cells, which the equivalence proof finds equal to the RTL with the reference's x free, but the layout has not been rebuilt from that netlist, so the layout figures above are those of the frozen RTL (runs/bounds.rst);
+- weaknesses found: the tracker's rings rely on symbol spacing (5 cycles of margin at LANES = 4) rather than an interlock, and the front end reads the sequencer's match in place on a timing argument; both are covered by assertions or runs, not by proof. The bump feed points are a committed copy that must be refreshed (`make bumps`) whenever the netlist changes the die, which the rebuilt check enforces. The equivalence proof in CI reads the routed netlist with the clock-gate copies merged back, a step that its script checks on the copies' inputs; the sign-off command's equiv and rtl checks read the netlist as it is. The six mutants that survive the benches (two of all, four of the control logic) change nothing at the ports of the design as built, for the reasons given in doc/design_review.rst, so the mutant figures stay below 100%. The FIFO register file's Liberty view draws about 8 mW, far above the specification's 1.2 mW for IR, and the sign-off drop uses the Liberty figure. The short rows in the pilot columns' channels reach a strap only 4.2 to 5.4 um from their far end, as the FIFO channel's did, but their cells draw little. The full-load power is taken over a steady-state window of 30,000 cycles, not the whole run. The `selection` run reaches the latency limit of 24 exactly.
 
 ## Using the repository
 
