@@ -227,7 +227,7 @@ Six mutants of the sign-off draw survived the benches. Each was applied by hand 
      - The mutant applies the next symbol's clear at once up to step 5 and defers one that comes in steps 6 to 9. The next symbol's ``pilots_start`` comes at step 5 at the earliest, because the last pilot lies two REs before the last RE and the match takes a fixed time (measured: 5 at the earliest), and step 5 is the last cycle that reads the sums. A deferred clear lands at most four cycles after ``pilots_start``, while the first pilot of that symbol waits for its Gold seeds, seven cycles or more after it.
    * - 99, control
      - ``chest_win.sv:175``: the preload in the last fetch stage left out of ``preload_in_flight``
-     - At LANES = 2 a segment of R RBs lasts 24R cycles, while the next segment's preload needs at most five reads, and the first segment of a symbol waits for its sets, which come after every pilot of the symbol has been written. The preload is therefore always through the fetch stages before the switch is due (measured: in no switch of any run would the mutant have switched a cycle earlier). At LANES = 4 the term is needed.
+     - At LANES = 2 a segment of R RBs lasts 24R cycles, while the next segment's preload needs at most five reads, and the first segment of a symbol waits for its sets, which come after every pilot of the symbol has been written. The preload is therefore always through the fetch stages before the switch is due (measured: in no switch of any run would the mutant have switched a cycle earlier). At LANES = 4 this argument does not hold, and the mutant also passed all twelve runs written for four lanes, so no run shows what the term guards there.
    * - 100, control
      - ``chest_seq_pairs.sv:248``: ``count_valid`` stuck at 1 in the order update of contexts 10 and 11
      - Outside reset the count stage holds row 11 only while that row is valid, because the pick is 0 when no row is pending. In reset the row number can be stale, but reset marks every row pending, so the pair is computed again before any context can be configured.
