@@ -197,8 +197,8 @@ These changes keep the function of the frozen RTL. Every run gives the same esti
    * - Each array that an index can pass is read through a copy padded with zeros to the index's full range: the context tables, enables and busy bits under a 4-bit context number (``chest_seq_regs``, ``chest_seq_pairs``, ``chest_seq_match``, ``chest_trk_state``), the 46-bit group map under the 6-bit group counter (``chest_fe``) and the three slots under a 2-bit slot number (``chest_win``, ``chest_win_walk``).
      - Past the end, simulation gives x and the netlist any value, so the equivalence proof had to accept any netlist value where the RTL had x. The padded entries are reached only where the old read was masked or unused.
      - equivalence proof of the synthesized netlist with the reference's x free (runs/bounds.rst); every run
-   * - Every assertion waits until its module's synchronized reset has been high once.
-     - From a random start state the assertions fired at time zero, while the reset guard still read a random 0.
+   * - Every assertion waits until its module's synchronized reset has been high on three edges in a row.
+     - From a random start state the assertions fired at the first clk edge, while the reset guard still read a random 0. A single high edge is not enough, because the synchronizer's own start value can give one before the real reset arrives.
      - every run; RTL runs from random start states (runs/bounds.rst)
 
 Surviving mutants
