@@ -155,13 +155,16 @@ module chest_fe
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic cut;
+      logic [63:0] slot_groups;
       case (match.slots[slot].bundle)
         2'd0: cut = 1'b1;
         2'd1: cut = !in_group_rb[0];
         2'd2: cut = in_group_rb == 3'd0 || in_group_rb == 3'd3;
         default: cut = in_group_rb == 3'd0;
       endcase
-      member[slot] = known && match.slots[slot].valid && match.slots[slot].groups[in_group];
+      // in_group counts on past group 45 in a symbol longer than N_RB
+      slot_groups = 64'(match.slots[slot].groups);
+      member[slot] = known && match.slots[slot].valid && slot_groups[in_group];
       segment[slot] = member[slot] && rb_start
                       && ((in_group_rb == 3'd0 && !previous_member[slot])
                           || (!match.slots[slot].contiguous && cut));
@@ -179,8 +182,21 @@ module chest_fe
     end
   end
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // only the RB 0 pilot can arrive before the match
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !known && in_rb != '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(push && !known && in_rb != '0));
 
   logic [127:0]          head_data;
   logic [PILOT_BITS-1:0] head_index;

@@ -213,10 +213,21 @@ module chest_win
   assign edge_word = active_pilot < 10'd3 || active_left < 10'd4;
   assign shift_due = active_phase == SHIFT_PHASE && !active_step && active_left != '0;
 
-  // first item of the ready segment
-  logic [4:0] start_set;
+  // first item of the ready segment, with a zero slot 3 that is never chosen
+  logic [3:0][4:0] ready_sets;
+  logic [3:0][1:0] ready_coresets;
+  logic [4:0]      start_set;
 
-  assign start_set = ready_desc.slots[ready.slot].set;
+  always_comb begin
+    ready_sets = '0;
+    ready_coresets = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      ready_sets[slot] = ready_desc.slots[slot].set;
+      ready_coresets[slot] = ready_desc.slots[slot].coreset;
+    end
+  end
+
+  assign start_set = ready_sets[ready.slot];
 
   // The switch of segments selects last, because it waits for the sets.
   assign item_go = continue_go | switch_segment;
@@ -370,7 +381,7 @@ module chest_win
       lane_item.symbol_last <= active_symbol_last && segment_done;
     end
     segment.carrier <= ready_desc.carrier;
-    segment.coreset <= ready_desc.slots[ready.slot].coreset;
+    segment.coreset <= ready_coresets[ready.slot];
     segment.symbol <= ready_desc.symbol;
     segment.first_rb <= ready.first_rb;
     segment.rbs <= ready.rbs;
@@ -411,10 +422,23 @@ module chest_win
     end
   end
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Shift words come from the head, whose pilots are complete. A word past
   // the segment's end makes no read, so the pilot buffer returns zero for it.
   always_ff @(posedge gated_clock) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(fetch[2].valid && !fetch[2].preload && !fetch[2].zero && pbuf_read_miss));
       assert (!(fetch[0].valid && fetch[0].zero && pbuf_read));
     end
@@ -422,7 +446,7 @@ module chest_win
 
   // the sequencer moves the next symbol to the head on a pop
   property pop_moves_next;
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
       desc_pop && desc_next_valid |=>
         desc_head_valid && desc_head.carrier == $past(desc_next.carrier) &&
         desc_head.symbol == $past(desc_next.symbol) && desc_head.half == $past(desc_next.half);
