@@ -181,3 +181,6 @@ These changes to the architecture came from implementation and have not yet had 
    * - A symbol whose contexts hold no RB below N_RB ends its occasions with n = 0.
      - Such a context never got its matrix and stayed busy.
      - ``empty``
+   * - Root gates open on each unit's own work and on the load condition of its next input, instead of for the whole symbol; new second-level gates on the stage valids of the first pass, window, lanes and output stage (CHEST specification, Clock gating). This is an RTL change after the freeze.
+     - The one-carrier ratio missed its bound at 54.1% of full load, with the clock tree at 98% and the registers at 63% of their full-load power, because every gate stayed open for the whole symbol while an RE comes every 16 cycles (runs/power-scenarios.rst).
+     - every run (estimates, latency and throughput unchanged), the gate assertions of each unit; the power ratios are not yet measured on a new layout

@@ -79,7 +79,7 @@ At LANES = 4 with back-to-back symbols the lanes finish symbol N about 9 cycles 
 Front end
 ~~~~~~~~~
 
-The input register is always clocked for the handshake and sideband. Its data bits are enabled only on pilot subcarriers of symbols that the sequencer has matched, and on the first four REs of every symbol while the match is still being made.
+The input register is always clocked for the handshake and sideband. Its data bits are enabled only on pilot subcarriers of symbols that the sequencer has matched, and on the first four REs of every symbol while the match is still being made. The rest of the front end is clocked only around a symbol's start and around each pilot (see Clock gating).
 
 Position counters give the RB and subcarrier of each RE. Pilot subcarriers 1, 5 and 9 go into a four-entry pilot queue. The queue waits at the start of a symbol while the Gold generators are loaded (about 8 cycles) and then drains at one pilot a cycle, so it is empty again long before the end of the symbol and adds nothing to the latency.
 
@@ -257,7 +257,7 @@ Memories
      - ``fakeram_256x64``
      - 2 a lane
      - taps 0 to 3 and 4 to 7 of one word
-     - read every cycle while the lane works, written over APB only when the datapath is idle
+     - one read a work item, written over APB only when the datapath is idle
    * - covariance state
      - ``fakeram7_64x256``
      - 1
@@ -269,18 +269,147 @@ Memories
      - one 128-bit RE word, 64 deep
      - push and pop only
 
-Every macro sits behind a wrapper with its own clock enable, and its read data is registered in the wrapper in the cycle after the read, because reads take 218 ps. Each wrapper register has a clock gate of its own, opened by a flag that the read sets. The coefficient wrapper holds its word until the next read. The pilot wrapper loads zero in the cycle after one without a read, with a copy of its read flag for each 32-bit quarter, so the flag's fan-out stays beside the macro. The pilot buffer's read word is then the OR of its eight registers, and it goes straight into the window unit's broadcast register. No select crosses the pilot row, and a pilot read still reaches the lanes three cycles after it is issued. When no macro was read the word is zero, which is the word that the window unit broadcasts past a segment's end. The kit ships no usable model for ``fakeram7_64x256`` or ``fakeregfile_64x64``, so the project has its own models with the LEF's pins (in ``macros/``). Macro timing has a typical view only, so figures that rest on it are estimates and carry a 10% derate. Macro write and clock enables are held off while ``scan_en`` is high.
+Every macro sits behind a wrapper with its own clock enable, which is high only in a cycle with a read or a write (the enable column above), and its read data is registered in the wrapper in the cycle after the read, because reads take 218 ps. Each wrapper register has a clock gate of its own, opened by a flag that the read sets. The coefficient wrapper holds its word until the next read. The pilot wrapper loads zero in the cycle after one without a read, with a copy of its read flag for each 32-bit quarter, so the flag's fan-out stays beside the macro. The pilot buffer's read word is then the OR of its eight registers, and it goes straight into the window unit's broadcast register. No select crosses the pilot row, and a pilot read still reaches the lanes three cycles after it is issued. When no macro was read the word is zero, which is the word that the window unit broadcasts past a segment's end. The kit ships no usable model for ``fakeram7_64x256`` or ``fakeregfile_64x64``, so the project has its own models with the LEF's pins (in ``macros/``). Macro timing has a typical view only, so figures that rest on it are estimates and carry a 10% derate. Macro write and clock enables are held off while ``scan_en`` is high.
 
 Clocks, resets and test
 -----------------------
 
-``clk`` enters on the west edge. Each clk-domain unit except the sequencer has a root-level integrated clock gate behind the clock-gate wrapper. Its enable comes from a flop beside the gate, clocked from the gate's own input net and loaded one cycle ahead from the sequencer's decision, so no late logic reaches a gate near the root. Register banks below add second-level gates. The gates' test enable is ``scan_en``. Each domain's synchronized reset is ORed into every gate enable, and the enable flops reset to open, so every register sees clock edges while it is in reset. The reset and handshake synchronizers and the sequencer's wake-up logic run on the ungated clock.
+``clk`` enters on the west edge. Each clk-domain unit except the sequencer has a root gate (``chest_root_gate``): an integrated clock gate behind the clock-gate wrapper and an enable flop beside it. The enable flop loads ``enable_next`` at the end of cycle n, and the registers behind the gate then take the edge that ends cycle n + 1. Its input is formed from flops, ports and short logic of the cycle before, so no late logic reaches a gate near the root. Register groups below a root gate have second-level gates, whose enable is formed in the cycle of the edge that it passes, mostly from the valid bit of the stage that feeds them. The gates' test enable is ``scan_en``. Each domain's synchronized reset is ORed into every gate enable, and the enable flops load the reset, so every register sees clock edges while it is in reset. The reset and handshake synchronizers, the front end's handshake, sideband and position counters and the sequencer run on the ungated clock.
 
 Resets are synchronous inside. The synchronizers are listed in CHEST interface (Resets). In test mode a synchronizer passes its port reset straight through. The port's share of that multiplexer is a kept net, the AND of ``test_mode`` and the port, so that synthesis cannot fold the port into the logic behind the reset, and case analysis makes it constant in functional mode. ``re_ready``, ``est_valid`` and ``cov_valid`` are ANDed with the inverse of the synchronized clk reset, which is a flop output.
 
 Register accesses that need the clk domain use a four-phase request and acknowledge handshake. The request holds the address, the write data and the three COEF_DATA holding registers stable until the acknowledge returns. The lanes therefore write a coefficient word straight from the request, a cycle after the sequencer has accepted it. The acknowledge holds the read data and the error bit. Each side forces its request or acknowledge to idle while the other domain's synchronized reset is asserted.
 
 Full scan has 16 chains: 14 on ``clk`` and 2 on ``pclk``, balanced after synthesis, and no chain mixes the two clocks. ASAP7's scan flops have only QN and no asynchronous reset, so the RTL uses no asynchronous reset and the chains invert. Flops are swapped to scan flops after the floorplan and stitched by location after global placement.
+
+Clock gating
+~~~~~~~~~~~~
+
+The root gates follow the work of each unit, not the symbol. At one carrier an RE arrives every 16 cycles and a pilot every 64 cycles on average. Once a symbol's sets are chosen, the window, lanes and output stage filter it at half an RE a cycle, so they are busy for about one eighth of the time. A gate that stays open for the whole symbol clocks every register behind it 16 times for each RE.
+
+Every root enable is the OR of two terms, formed in cycle n:
+
+* work(n) is high when a register of the unit would take a new value at the end of cycle n, given the unit's state and inputs as they stand in cycle n;
+* arrival(n) is high when an input of the unit will change at the end of cycle n. It is the load condition of the producer's register (the D input of ``pilot_valid``, for example) or the port handshake that fills the unit's input register.
+
+This passes every edge that changes a register. Suppose that the registers would change at the end of cycle n + 1. If an input changed at the end of cycle n, arrival(n) was high. If the unit's state changed at the end of cycle n, then a register took a new value there and work(n) was high. Otherwise state and inputs in cycle n + 1 equal those of cycle n, so the registers would have changed at the end of cycle n as well, and work(n) was high. In each case ``enable_next`` was high in cycle n, so the edge that ends cycle n + 1 passes. The argument starts from reset, in which every gate is open. A valid bit that the unit counts as work while it is high needs an arrival term only for its rising change, because its fall happens at an edge that its own work term opens.
+
+A data register that is read only together with a valid bit loaded at the same edge does not count as changing while that valid bit stays low. Examples are the fields of a work item, the segment descriptor beside ``segment_push`` and the dot-stage products beside their pick flags. Such a register keeps a stale value that nothing reads until the edge that sets its valid bit reloads it. The gate closes one cycle after the last cycle with work, which costs one extra edge per burst.
+
+Root gates
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - arrival (cycle n)
+     - work (cycle n)
+     - edges at one carrier
+   * - front end
+     - the handshake of a symbol's first RE, or of an RE on a pilot subcarrier (1, 5 or 9) of a symbol that is matched or not yet matched. The second is the enable of the input data gate, without the reset
+     - a pilot in the input register to be pushed, the match not yet known (``!known``), ``match_seen``, ``symbol_start``, pilot queue not empty, seed pipeline busy, ``pilot_valid``, ``pilots_start``, ``closing``, ``pilots_end``
+     - about 6 at a symbol's start and 4 a pilot
+   * - first pass
+     - the front end's load conditions of ``pilot_valid``, ``pilots_start`` and ``pilots_end`` (``stream_next``: the pilot kept, the match seen as matched, ``closing``)
+     - ``pilot_valid``, ``pilots_start``, ``pilots_end``, pilot FIFO not empty, phases 1 and 2, the pick flags of the dot and antenna stages, ``end_pending``, ``clear_pending``, selection running
+     - 6 a pilot, 11 to 12 at a symbol's end
+   * - pilot buffer
+     - the window's load condition of ``pbuf_read`` (``fetch_next``, a shift or preload read issued)
+     - ``pbuf_read``, a miss in either flag
+     - 2 a read, 4 after a miss
+   * - window
+     - a change of the head or next descriptor (``desc_change`` from the sequencer: a descriptor allocated or popped, a set written, or a symbol's last RE taken while its sets are hidden), and ``pilot_valid``, ``pilots_start`` or ``pilots_end``, which change the written count at the end of the cycle
+     - walker not at rest, segment taken, preload read, a ready segment that waits only for ``out_allow``, a blank symbol dropped, active segment, fetches, broadcast and item valids, ``desc_pop``, ``issue``, ``segment_push``, ``filter_start``
+     - the filtering burst, and 2 to 3 a pilot written while a symbol arrives
+   * - lanes
+     - the window's load conditions of the broadcast and item valids (``lane_next``)
+     - broadcast and item valids and their delays, the five multiply-add stage valids
+     - the filtering burst
+   * - output stage
+     - the window's load condition of the item valid (``item_next``), which covers ``issue`` and ``segment_push``
+     - REs issued and not yet transferred (``outstanding``), ``issue``, ``segment_push``
+     - the filtering burst and the FIFO drain
+   * - tracker
+     - ``filter_start``, caught on the free clock until the unit takes it (unchanged)
+     - symbols started and not ended, residuals in flight, write-back, finish and output busy, ``occasion_done`` (unchanged)
+     - the filtering burst and the write-back
+
+For example, take a pilot on subcarrier 5 at one carrier, whose RE is transferred at ``re_*`` in cycle n. The front end's arrival term opens the edge that ends cycle n + 1, which pushes the pilot into the queue. In cycle n + 2 the queue is not empty, the pilot is popped and descrambled, and ``stream_next`` is high. In cycle n + 3 ``pilot_valid`` is high and the written count moves at its end. The front end's gate passes the edges that end cycles n + 1 to n + 4 and then stays shut until the RE before the next pilot subcarrier, 64 cycles later. The first pass takes the pilot into phase 0 in cycle n + 3, runs phases 1 and 2 in n + 4 and n + 5, and writes the three sums at the ends of n + 5, n + 6 and n + 7. Its gate passes the edges that end cycles n + 3 to n + 8. The window sees the new written count in n + 4, so its gate passes the edge that ends n + 4, and more if the pilot lets a preload go.
+
+Hazards
+^^^^^^^
+
+First-pass accumulators. The accumulation loop is the 44-bit adder alone, and the register of each quantity is read two stages ahead into flops beside the dots. A product is therefore in flight for three edges: the dot-stage edge loads the products, the register read and the dot-stage pick, the antenna-stage edge loads the two rows and the write pick, and the write edge adds them into the bank. Both pick flags are work until they are zero again, so the gate never closes on a pick that is set. A pick held in a closed unit would meet the next open edge and add the same product a second time. The products, the register read and the rows keep stale values behind their second-level gates while the picks are zero, which is safe because a bank is written only with its pick.
+
+Set selection. While idle, the selection alternates its one magnitude adder between lag 1 and lag 2 of the first slot, and step 1 needs both magnitudes from the two edges before it, which end the start cycle s and cycle s - 1. A start needs ``end_pending``, which ``pilots_end`` sets one edge later. If ``pilots_end`` is high in cycle s - 1, then ``closing`` was high in s - 2 and its arrival term opened the edge that ends s - 1, while ``pilots_end`` is work in s - 1. If ``end_pending`` was set earlier, it is work in s - 2 and s - 1. Both edges pass in every case, and the alternation flop toggles at each of them, so step 1 sees the same magnitudes as in a free-running unit. The slot that the alternation reads follows ``late_slot``, which changes only when a pilot is taken, and at least four open edges follow every take.
+
+Sorted thresholds. The sorted SNR thresholds, their bit lengths and the digits of the largest are registered two stages deep on the first pass's clock, and are read from step 1 on. The thresholds change only while every context is disabled, so the first selection after a change belongs to a symbol matched later. Its ``pilots_start`` edge and the two edges before its step 1 give at least three open edges after the change.
+
+Front end. The front end reads the sequencer's match in place. The next symbol's match comes four cycles after that symbol's first RE, while ``known`` is low, so the gate is open when ``match_valid`` is high and in the cycle after. The first RE's handshake is an arrival term, so a symbol that starts while the previous one is still running (an abort) is seen in its ``symbol_start`` cycle. A pilot of RB 0 that arrives before the match is pushed while ``known`` is low.
+
+Latency and throughput. Each arrival term is the load condition of the register that carries the event, so every gate is open in the cycle in which its event first becomes visible, and no stage waits for its clock. Only edges that change no register are removed, so every unit behaves cycle for cycle as when free-running. The 24-cycle latency, the throughput and the estimates are unchanged.
+
+Ports. ``est_ready`` and ``cov_ready`` arrive late and cannot be known a cycle ahead. They matter only while a word waits at ``est_*`` or ``cov_*``. A waiting estimate word is an outstanding RE, which is work of the output stage, and a waiting covariance beat is output work of the tracker. ``re_valid`` reaches the front end's enable flop through the handshake in the same way as it already reaches the input data gate.
+
+Tracker. The tracker's gate already follows the filtering. It opens with ``filter_start`` and closes after the last residual's write-back and the covariance output. Within a burst at LANES = 2 a residual comes every 8 cycles and takes 8 beats, so the products work throughout, and a finer enable would save nothing.
+
+Reset. The enable flops are on the free clock and are not reset. They load ``enable_next | reset``, so a root gate is open from the second reset cycle to the first cycle after the reset, the first cycle in which a work or arrival term can appear. Second-level enables include the reset as well. The minimum reset length (CHEST interface, Resets) covers many more clk cycles than these two.
+
+Scan. Every gate has ``scan_en`` as its test enable, so all gates are open while the chains shift, and the enable flops are ordinary flops of the chains. The capture cycle uses the functional enables.
+
+Each unit asserts that no event meets a closed gate: in every cycle in which an input event that it consumes is visible (a pilot in the input register or the queue, ``pilot_valid``, ``pilots_start``, ``pilots_end``, ``pbuf_read``, a broadcast or item valid, ``issue``, ``segment_push``), its root enable flop must be high.
+
+Second-level gates
+^^^^^^^^^^^^^^^^^^
+
+The new second-level gates take the valid bit of the stage that feeds each register group. Valid bits stay on the root clock, so they still fall at the next open edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - registers
+     - enable, in the cycle of the edge
+   * - first pass
+     - ``u_product_gate``
+     - dot-stage products and the register read
+     - pilot taken, phase 1 or phase 2
+   * - first pass
+     - ``u_row_gate`` (sum)
+     - the two rows of the antenna stage
+     - a dot-stage pick set
+   * - window
+     - ``u_broadcast_gate``
+     - broadcast word, bank, preload flag and position
+     - the last fetch stage valid
+   * - window
+     - ``u_segment_gate``
+     - segment descriptor, tracker slots and the blank flag
+     - no active segment (a segment switch or a blank drop is possible)
+   * - lane
+     - ``u_broadcast_gate``
+     - delayed broadcast word, without its valid
+     - ``lane_pilot.valid``
+   * - lane
+     - ``u_item_gate``, two
+     - both item delay stages, without their valids
+     - the valid of the stage before
+   * - output stage
+     - ``u_gather_gate``, one a step
+     - gathered estimate and pilot words of the step
+     - lane 0 result valid on that step
+   * - output stage
+     - ``u_skid_gate``, one a word
+     - skid word
+     - a word arriving with the write pointer on it
+   * - output stage
+     - ``u_segment_gate``, one an entry
+     - segment queue entry
+     - ``segment_push`` with the write pointer on it
+
+The other second-level gates are unchanged: the front end's input data, queue entries, Gold generators and pilot register, the first pass's FIFO entries, operands, digits, banks and selection registers, the lanes' staging and active banks, window and multiply-add stages, the estimate register, and the tracker's rings, products and state registers. The macro wrappers' read registers keep their own gates on the free clock, opened by the read flag.
 
 Clock tree and hold
 -------------------
