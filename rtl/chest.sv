@@ -91,7 +91,7 @@ module chest
   logic        match_valid;
   fe_match_t   match;
   logic        pace_hold;
-  logic        fe_active;
+  logic        stream_next;
 
   // pilot stream
   logic        pilot_valid;
@@ -100,6 +100,7 @@ module chest
   logic        pilots_end;
   logic        written_half;
   logic [PILOT_BITS:0] written_count;
+  logic        written_change;
 
   // set selection
   logic        set_valid;
@@ -111,10 +112,10 @@ module chest
   logic         desc_head_valid;
   symbol_desc_t desc_next;
   logic         desc_next_valid;
+  logic         desc_change;
   logic         desc_pop;
   logic         issue;
   logic         filter_idle;
-  logic         filter_active;
 
   // pilot buffer read
   logic                  pbuf_read;
@@ -122,10 +123,13 @@ module chest
   logic [PILOT_BITS-1:0] pbuf_read_index;
   logic [127:0]          pbuf_read_data;
   logic                  pbuf_read_miss;
+  logic                  fetch_next;
 
   // lanes
   lane_pilot_t                lane_pilot;
   lane_item_t                 lane_item;
+  logic                       lane_next;
+  logic                       item_next;
   lane_result_t [LANES-1:0]   lane_result;
 
   // output stage
@@ -218,6 +222,7 @@ module chest
     .desc_head_valid,
     .desc_next,
     .desc_next_valid,
+    .desc_change,
     .desc_pop,
     .issue,
     .filter_idle,
@@ -228,6 +233,9 @@ module chest
     .cov_pending,
     .trk_idle
   );
+
+  // the written count moves at the end of a cycle with a stream event
+  assign written_change = pilot_valid | pilots_start | pilots_end;
 
   chest_fe u_fe (
     .clk,
@@ -252,7 +260,7 @@ module chest
     .match_valid,
     .match,
     .pace_hold,
-    .fe_active,
+    .stream_next,
     .pilot_valid,
     .pilot,
     .pilots_start,
@@ -266,7 +274,7 @@ module chest
     .reset(clk_reset),
     .scan_en,
     .thresholds,
-    .fe_active,
+    .stream_next,
     .pilot_valid,
     .pilot,
     .pilots_start,
@@ -289,7 +297,7 @@ module chest
     .read_index(pbuf_read_index),
     .read_data(pbuf_read_data),
     .read_miss(pbuf_read_miss),
-    .filter_active
+    .fetch_next
   );
 
   chest_win u_win (
@@ -300,25 +308,29 @@ module chest
     .desc_head_valid,
     .desc_next,
     .desc_next_valid,
+    .desc_change,
     .desc_pop,
     .issue,
     .filter_idle,
     .written_half,
     .written_count,
+    .written_change,
     .pbuf_read,
     .pbuf_read_half,
     .pbuf_read_index,
     .pbuf_read_data,
     .pbuf_read_miss,
+    .fetch_next,
     .lane_pilot,
     .lane_item,
+    .lane_next,
+    .item_next,
     .segment_push,
     .segment,
     .out_allow,
     .filter_start,
     .filter_blank,
-    .filter_slots,
-    .filter_active
+    .filter_slots
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -333,7 +345,7 @@ module chest
       .lane_pilot,
       .lane_item,
       .lane_result(lane_result[lane]),
-      .filter_active
+      .lane_next
     );
   end
 
@@ -359,7 +371,7 @@ module chest
     .residual_valid,
     .residual,
     .residual_end,
-    .filter_active
+    .item_next
   );
 
   chest_trk u_trk (

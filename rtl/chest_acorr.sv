@@ -15,7 +15,7 @@ module chest_acorr
   input  logic        reset,
   input  logic        scan_en,
   input  thresholds_t thresholds,
-  input  logic        fe_active,
+  input  logic        stream_next,
   input  logic        pilot_valid,
   input  pilot_t      pilot,
   input  logic        pilots_start,
@@ -37,11 +37,13 @@ module chest_acorr
   logic end_pending;
   logic clear;
   logic fifo_empty;
+  logic sum_busy;
+  logic work;
 
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(fe_active | engine_busy | ~fifo_empty | end_pending | select_busy | clear_pending),
+    .enable_next(work | stream_next),
     .test_enable(scan_en),
     .gated_clock(unit_clock)
   );
@@ -350,7 +352,17 @@ module chest_acorr
     );
   end
 
-  always_ff @(posedge unit_clock) begin
+  // dot-stage products, read only beside their pick
+  logic product_clock;
+
+  chest_clock_gate u_product_gate (
+    .clk(unit_clock),
+    .enable(take | phase1 | phase2 | reset),
+    .test_enable(scan_en),
+    .gated_clock(product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     reduced_q <= reduced;
   end
 
@@ -407,6 +419,7 @@ module chest_acorr
     .WIDTH(PRODUCT_BITS)
   ) u_sum (
     .clk(unit_clock),
+    .product_clock,
     .reset,
     .scan_en,
     .clear,
@@ -414,7 +427,8 @@ module chest_acorr
     .pick(product_pick),
     .reduced(reduced_q),
     .correction(dot_correction << 2),
-    .total
+    .total,
+    .busy(sum_busy)
   );
 
   // pilot, pair and triple counts, updated as a pilot is taken
@@ -499,10 +513,20 @@ module chest_acorr
     .set_value
   );
 
+  // Work of this cycle, which keeps the gate open for the next one. A pick
+  // that is set must reach its bank before the gate closes, or the next open
+  // edge would add its product again.
+  assign work = pilot_valid | pilots_start | pilots_end | ~fifo_empty | engine_busy | sum_busy
+              | end_pending | clear_pending | select_busy;
+
   // The gate opens one cycle after its enable, so every input event needs
-  // fe_active or own work in the cycle before.
+  // the enable in the cycle before.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (pilot_valid | pilots_start | pilots_end) |-> $past(fe_active | engine_busy | end_pending | select_busy));
+    (pilot_valid | pilots_start | pilots_end | take | sum_busy | select_busy) |-> $past(work | stream_next | reset));
+
+  // The selection reads both lag magnitudes from the two edges before step 1.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    start |-> $past(work | stream_next | reset) && $past(work | stream_next | reset, 2));
 
   // The operand flops are clear whenever the arriving pilot is multiplied.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)

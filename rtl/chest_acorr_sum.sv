@@ -13,6 +13,7 @@ module chest_acorr_sum
   parameter int WIDTH = 35
 ) (
   input  logic                                       clk,
+  input  logic                                       product_clock,
   input  logic                                       reset,
   input  logic                                       scan_en,
   input  logic                                       clear,
@@ -20,14 +21,16 @@ module chest_acorr_sum
   input  logic [1:0][3*SLOTS-1:0]                    pick,
   input  logic [1:0][3:0][3:0][WIDTH-1:0]            reduced,
   input  logic [WIDTH-1:0]                           correction,
-  output logic [2:0][SLOTS-1:0][1:0][SUM_BITS-1:0]   total
+  output logic [2:0][SLOTS-1:0][1:0][SUM_BITS-1:0]   total,
+  output logic                                       busy
 );
 
   localparam int BANKS = 3 * SLOTS;
 
   // register read in the dot stage
-  // The read flops are zero when no product is on the way, so the antenna
-  // stage takes them as a plain row.
+  // The read flops load with the dot-stage products, and are zero for a
+  // product that has no register pick, so the antenna stage takes them as a
+  // plain row. Between products they keep stale values that no bank takes.
   logic [1:0][SUM_BITS-1:0] read_value;
   logic [1:0][SUM_BITS-1:0] selected;
 
@@ -41,7 +44,7 @@ module chest_acorr_sum
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clock) begin
     selected <= read_value;
   end
 
@@ -76,7 +79,16 @@ module chest_acorr_sum
     );
   end
 
-  always_ff @(posedge clk) begin
+  logic row_clock;
+
+  chest_clock_gate u_row_gate (
+    .clk,
+    .enable((|pick) | reset),
+    .test_enable(scan_en),
+    .gated_clock(row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
     product <= pair;
   end
 
@@ -87,6 +99,8 @@ module chest_acorr_sum
       write_pick <= pick;
     end
   end
+
+  assign busy = (|pick) | (|write_pick);
 
   // one adder a component
   logic [1:0][SUM_BITS-1:0] sum;

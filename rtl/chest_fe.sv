@@ -33,7 +33,7 @@ module chest_fe
   input  logic                        match_valid,
   input  fe_match_t                   match,
   input  logic                        pace_hold,
-  output logic                        fe_active,
+  output logic                        stream_next,
   output logic                        pilot_valid,
   output pilot_t                      pilot,
   output logic                        pilots_start,
@@ -55,6 +55,7 @@ module chest_fe
   logic [PILOT_BITS-1:0] in_index;
   logic                  in_pilot;
   logic                  in_last_pilot;
+  logic                  arriving;
 
   chest_fe_input u_input (
     .clk,
@@ -90,17 +91,20 @@ module chest_fe
     .in_group_rb,
     .in_index,
     .in_pilot,
-    .in_last_pilot
+    .in_last_pilot,
+    .arriving
   );
 
-  // root clock, open from a symbol's start until its match is known, and while
-  // a matched symbol is in work
+  // root clock, open for a symbol's start and around each pilot
   logic unit_clock;
+  logic work;
+  logic seed_busy;
+  logic closing;
 
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(!known | fe_active),
+    .enable_next(work | arriving),
     .test_enable(scan_en),
     .gated_clock(unit_clock)
   );
@@ -237,7 +241,8 @@ module chest_fe
     .load,
     .load_x1,
     .load_x2,
-    .ready(seed_ready)
+    .ready(seed_ready),
+    .busy(seed_busy)
   );
 
   assign pop = head_valid && running && seed_ready && !flush;
@@ -309,8 +314,6 @@ module chest_fe
   end
 
   // stream control
-  logic       closing;
-  logic [1:0] tail;
 
   always_ff @(posedge unit_clock) begin
     if (reset) begin
@@ -336,20 +339,16 @@ module chest_fe
     end
   end
 
-  // active from the match until three cycles after pilots_end
-  always_ff @(posedge unit_clock) begin
-    if (reset) begin
-      fe_active <= 1'b0;
-      tail <= '0;
-    end else if (match_valid && match.matched) begin
-      fe_active <= 1'b1;
-      tail <= '0;
-    end else if (pilots_end) begin
-      tail <= 2'd3;
-    end else if (tail != '0) begin
-      tail <= tail - 2'd1;
-      fe_active <= tail != 2'd1;
-    end
-  end
+  // the next stream event, for the first pass's root gate
+  assign stream_next = keep || (match_seen && match.matched) || closing;
+
+  assign work = (push || !known || match_seen || symbol_start || head_valid || seed_busy
+                 || pilot_valid || pilots_start || closing || pilots_end);
+
+  // The gate opens a cycle after its enable, so every event needs the enable
+  // in the cycle before the one in which it is visible.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (push | match_valid | match_seen | symbol_start | head_valid | pilot_valid | pilots_end)
+      |-> $past(work | arriving | reset));
 
 endmodule

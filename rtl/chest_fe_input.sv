@@ -43,7 +43,8 @@ module chest_fe_input
   output logic [2:0]                  in_group_rb,
   output logic [PILOT_BITS-1:0]       in_index,
   output logic                        in_pilot,
-  output logic                        in_last_pilot
+  output logic                        in_last_pilot,
+  output logic                        arriving
 );
 
   logic ready;
@@ -158,6 +159,9 @@ module chest_fe_input
   logic next_pilot;
 
   assign next_pilot = in_subcarrier == 4'd0 || in_subcarrier == 4'd4 || in_subcarrier == 4'd8;
+
+  // a symbol's first RE or a pilot that may be kept, for the unit's root gate
+  assign arriving = transfer && (re_first || (next_pilot && !(known && !matched)));
 
   chest_clock_gate u_data_gate (
     .clk,

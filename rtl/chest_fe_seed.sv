@@ -22,7 +22,8 @@ module chest_fe_seed
   output logic [SLOTS-1:0]      load,
   output logic [GOLD_BITS-1:0]  load_x1,
   output logic [GOLD_BITS-1:0]  load_x2,
-  output logic                  ready
+  output logic                  ready,
+  output logic                  busy
 );
 
   // 14 n_s + l + 1
@@ -172,6 +173,8 @@ module chest_fe_seed
     load = '0;
     load[slot4] = valid4;
   end
+
+  assign busy = todo != '0 || valid1 || valid2 || valid3 || valid4;
 
   always_ff @(posedge clk) begin
     if (reset || start) begin

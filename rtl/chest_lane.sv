@@ -17,7 +17,7 @@ module chest_lane
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic         filter_active,
+  input  logic         lane_next,
   input  coef_write_t  coef_write,
   input  logic         coef_write_valid,
   input  lane_pilot_t  lane_pilot,
@@ -67,7 +67,7 @@ module chest_lane
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(filter_active | busy),
+    .enable_next(lane_next | busy),
     .test_enable(scan_en),
     .gated_clock
   );
@@ -82,16 +82,65 @@ module chest_lane
   end
 
   // broadcast and item delays
+  // The valid bits, the top bit of each word, stay on the lane clock so that
+  // they fall at the next edge. The other fields load behind a gate of their own.
+  localparam int BROADCAST_FIELDS = $bits(broadcast_t) - 1;
+  localparam int ITEM_FIELDS = $bits(lane_item_t) - 1;
+
+  logic                        broadcast_delay_valid;
+  logic [1:0]                  item_delay_valid;
+  logic [BROADCAST_FIELDS-1:0] broadcast_held;
+  logic [ITEM_FIELDS-1:0]      item_first_held;
+  logic [ITEM_FIELDS-1:0]      item_second_held;
+  logic                        broadcast_clock;
+  logic [1:0]                  item_clock;
+
   always_ff @(posedge gated_clock) begin
-    broadcast_delay <= broadcast;
-    item_delay[0] <= lane_item;
-    item_delay[1] <= item_delay[0];
     if (reset) begin
-      broadcast_delay.valid <= 1'b0;
-      item_delay[0].valid <= 1'b0;
-      item_delay[1].valid <= 1'b0;
+      broadcast_delay_valid <= 1'b0;
+      item_delay_valid <= '0;
+    end else begin
+      broadcast_delay_valid <= broadcast.valid;
+      item_delay_valid <= {item_delay[0].valid, lane_item.valid};
     end
   end
+
+  chest_clock_gate u_broadcast_gate (
+    .clk(gated_clock),
+    .enable(lane_pilot.valid | reset),
+    .test_enable(scan_en),
+    .gated_clock(broadcast_clock)
+  );
+
+  always_ff @(posedge broadcast_clock) begin
+    broadcast_held <= broadcast[BROADCAST_FIELDS-1:0];
+  end
+
+  chest_clock_gate u_item_gate_0 (
+    .clk(gated_clock),
+    .enable(lane_item.valid | reset),
+    .test_enable(scan_en),
+    .gated_clock(item_clock[0])
+  );
+
+  chest_clock_gate u_item_gate_1 (
+    .clk(gated_clock),
+    .enable(item_delay[0].valid | reset),
+    .test_enable(scan_en),
+    .gated_clock(item_clock[1])
+  );
+
+  always_ff @(posedge item_clock[0]) begin
+    item_first_held <= lane_item[ITEM_FIELDS-1:0];
+  end
+
+  always_ff @(posedge item_clock[1]) begin
+    item_second_held <= item_first_held;
+  end
+
+  assign broadcast_delay = {broadcast_delay_valid, broadcast_held};
+  assign item_delay[0] = {item_delay_valid[0], item_first_held};
+  assign item_delay[1] = {item_delay_valid[1], item_second_held};
 
   // Preloads of the next segment collect in a staging bank of window
   // positions 3 to 7, and the first item of that segment copies them into the
@@ -303,6 +352,10 @@ module chest_lane
   assign lane_result.pilot_re = sideband[MAC_STAGES-1].pilot_re;
   assign lane_result.slot = sideband[MAC_STAGES-1].slot;
   assign lane_result.symbol_last = sideband[MAC_STAGES-1].symbol_last;
+
+  // Every broadcast and item needs the root enable in the cycle before.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (lane_pilot.valid | lane_item.valid) |-> $past(lane_next | busy | reset));
 
   // Coefficient writes come only while the datapath is idle. Shifts address
   // the active segment, preloads the next, and no shift meets a copy.

@@ -14,7 +14,7 @@ module chest_out
   input  logic                     clk,
   input  logic                     reset,
   input  logic                     scan_en,
-  input  logic                     filter_active,
+  input  logic                     item_next,
   input  lane_result_t [LANES-1:0] lane_result,
   input  logic                     segment_push,
   input  segment_t                 segment,
@@ -46,6 +46,7 @@ module chest_out
 
   logic gated_clock;
   logic word_valid;
+  logic work;
 
   // est_ready at the flops
   // est_ready arrives late in the cycle, so every register that it reaches
@@ -87,7 +88,7 @@ module chest_out
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(filter_active | outstanding != '0),
+    .enable_next(item_next | work),
     .test_enable(scan_en),
     .gated_clock
   );
@@ -104,14 +105,27 @@ module chest_out
   assign result_done = lane_result[0].valid && lane_result[0].step == 2'(STEPS - 1);
 
   for (genvar step = 0; step < STEPS; step++) begin : g_step
+    logic gather_clock;
+
+    chest_clock_gate u_gather_gate (
+      .clk(gated_clock),
+      .enable((lane_result[0].valid && lane_result[0].step == 2'(step)) | reset),
+      .test_enable(scan_en),
+      .gated_clock(gather_clock)
+    );
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       localparam int ANTENNA = lane + LANES * step;
-      always_ff @(posedge gated_clock) begin
-        if (lane_result[0].valid && lane_result[0].step == 2'(step)) begin
-          gather_estimate[32 * ANTENNA +: 32] <= lane_result[lane].estimate;
-          gather_pilot[32 * ANTENNA +: 32] <= lane_result[lane].pilot;
-        end
+      logic [31:0] estimate;
+      logic [31:0] pilot;
+
+      always_ff @(posedge gather_clock) begin
+        estimate <= lane_result[lane].estimate;
+        pilot <= lane_result[lane].pilot;
       end
+
+      assign gather_estimate[32 * ANTENNA +: 32] = estimate;
+      assign gather_pilot[32 * ANTENNA +: 32] = pilot;
     end
   end
 
@@ -240,10 +254,26 @@ module chest_out
     est_data <= skid_count != '0 ? skid_oldest : arriving;
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (arrive) begin
-      skid[skid_write] <= arriving;
+  for (genvar index = 0; index < 3; index++) begin : g_skid
+    logic skid_clock;
+
+    chest_clock_gate u_skid_gate (
+      .clk(gated_clock),
+      .enable((arrive && skid_write == 2'(index)) | reset),
+      .test_enable(scan_en),
+      .gated_clock(skid_clock)
+    );
+
+    logic [127:0] word;
+
+    always_ff @(posedge skid_clock) begin
+      word <= arriving;
     end
+
+    assign skid[index] = word;
+  end
+
+  always_ff @(posedge gated_clock) begin
     skid_write <= chosen.skid_write;
     skid_read <= chosen.skid_read;
     skid_count <= chosen.skid_count;
@@ -335,11 +365,27 @@ module chest_out
     end
   end
 
+  for (genvar index = 0; index < SEGMENTS; index++) begin : g_segment
+    logic segment_clock;
+
+    chest_clock_gate u_segment_gate (
+      .clk(gated_clock),
+      .enable((segment_push && segment_write == 3'(index)) | reset),
+      .test_enable(scan_en),
+      .gated_clock(segment_clock)
+    );
+
+    segment_t entry;
+
+    always_ff @(posedge segment_clock) begin
+      entry <= segment;
+    end
+
+    assign segments[index] = entry;
+  end
+
   always_ff @(posedge gated_clock) begin
     current <= chosen.current;
-    if (segment_push) begin
-      segments[segment_write] <= segment;
-    end
     if (reset) begin
       segment_write <= '0;
     end else begin
@@ -369,6 +415,13 @@ module chest_out
   end
 
   assign est_valid = word_valid & ~reset;
+
+  // Every issued RE is outstanding until it is transferred, so the words in
+  // the gather, FIFO, skid and estimate registers are all covered by it.
+  assign work = outstanding != '0 || issue || segment_push;
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (issue | segment_push | lane_result[0].valid | word_valid) |-> $past(item_next | work | reset));
 
   // no overflow of the FIFO or the word queue
   always_ff @(posedge gated_clock) begin

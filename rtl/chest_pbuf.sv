@@ -15,7 +15,7 @@ module chest_pbuf
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,
-  input  logic                  filter_active,
+  input  logic                  fetch_next,
   input  logic                  write,
   input  logic                  write_half,
   input  logic [PILOT_BITS-1:0] write_index,
@@ -40,7 +40,7 @@ module chest_pbuf
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(filter_active),
+    .enable_next(fetch_next | read | missed != '0),
     .test_enable(scan_en),
     .gated_clock
   );
@@ -86,6 +86,10 @@ module chest_pbuf
   end
 
   assign read_miss = missed[1];
+
+  // a read needs the root enable in the cycle before
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    read |-> $past(fetch_next | read | missed != '0 | reset));
 
   // the window unit reads only pilots that the stream has already written
   always_ff @(posedge clk) begin

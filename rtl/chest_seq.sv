@@ -34,6 +34,7 @@ module chest_seq
   output logic                        desc_head_valid,
   output symbol_desc_t                desc_next,
   output logic                        desc_next_valid,
+  output logic                        desc_change,
   input  logic                        desc_pop,
   input  logic                        issue,
   input  logic                        filter_idle,
@@ -186,6 +187,7 @@ module chest_seq
     .desc_head_valid,
     .desc_next,
     .desc_next_valid,
+    .desc_change,
     .pace_hold,
     .datapath_idle
   );

@@ -35,6 +35,7 @@ module chest_seq_queue
   output logic                desc_head_valid,
   output symbol_desc_t        desc_next,
   output logic                desc_next_valid,
+  output logic                desc_change,
   output logic                pace_hold,
   output logic                datapath_idle
 );
@@ -150,6 +151,9 @@ module chest_seq_queue
 
   assign desc_head_valid = count != '0;
   assign desc_next_valid = count >= 2'd2;
+
+  // the head or next descriptor changes at the end of this cycle
+  assign desc_change = pop || allocate || (set_valid && set_found) || (open && (symbol_accepted || symbol_start));
 
   // pacing counters
   logic [13:0] unissued;

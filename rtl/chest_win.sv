@@ -19,19 +19,23 @@ module chest_win
   input  logic                    desc_head_valid,
   input  symbol_desc_t            desc_next,
   input  logic                    desc_next_valid,
+  input  logic                    desc_change,
   output logic                    desc_pop,
   output logic                    issue,
   output logic                    filter_idle,
-  output logic                    filter_active,
   input  logic                    written_half,
   input  logic [PILOT_BITS:0]     written_count,
+  input  logic                    written_change,
   output logic                    pbuf_read,
   output logic                    pbuf_read_half,
   output logic [PILOT_BITS-1:0]   pbuf_read_index,
   input  logic [127:0]            pbuf_read_data,
   input  logic                    pbuf_read_miss,
+  output logic                    fetch_next,
   output lane_pilot_t             lane_pilot,
   output lane_item_t              lane_item,
+  output logic                    lane_next,
+  output logic                    item_next,
   output logic                    segment_push,
   output segment_t                segment,
   input  logic                    out_allow,
@@ -47,6 +51,8 @@ module chest_win
 
   logic gated_clock;
   logic busy;
+  logic work;
+  logic filter_active;
 
   // descriptors as seen from a segment: 0 the head, 1 the next symbol
   symbol_desc_t [1:0] desc;
@@ -68,7 +74,7 @@ module chest_win
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(desc_head_valid | desc_next_valid | filter_active | busy),
+    .enable_next(work | desc_change | written_change),
     .test_enable(scan_en),
     .gated_clock
   );
@@ -114,6 +120,7 @@ module chest_win
   logic         walk_valid;
   logic         walk_which;
   logic         walk_idle;
+  logic         walk_moving;
   logic         take;
 
   chest_win_walk u_walk (
@@ -129,7 +136,8 @@ module chest_win
     .segment(walk_segment),
     .segment_valid(walk_valid),
     .segment_which(walk_which),
-    .idle(walk_idle)
+    .idle(walk_idle),
+    .moving(walk_moving)
   );
 
   // ready segment, preloaded into the idle bank
@@ -168,6 +176,7 @@ module chest_win
   logic         drop_empty;
   logic         item_go;
   logic         rollback;
+  logic         switch_wait;
 
   assign ready_desc = desc[ready_which];
   assign ready_turn = !ready_which || desc_pop;
@@ -180,8 +189,9 @@ module chest_win
 
   assign continue_item = filter_active && active_valid && !boundary;
   assign start_group = filter_active && active_valid && boundary && out_allow;
-  assign switch_segment = filter_active && !active_valid && ready_valid && !ready.empty &&
-                          ready_loaded && sets_done(ready_desc) && ready_turn && out_allow;
+  assign switch_wait = filter_active && !active_valid && ready_valid && !ready.empty &&
+                       ready_loaded && sets_done(ready_desc) && ready_turn;
+  assign switch_segment = switch_wait && out_allow;
   // A symbol without RBs is popped only after all three set pulses, which
   // the sequencer would otherwise give to the symbol behind it.
   assign drop_empty = filter_active && !active_valid && ready_valid && ready.empty &&
@@ -274,18 +284,31 @@ module chest_win
     end
   end
 
-  // broadcast word
+  // broadcast word, whose valid bit stays on the unit clock
+  logic [$bits(lane_pilot_t)-2:0] broadcast_fields;
+  logic                           broadcast_valid;
+  logic                           broadcast_clock;
+
+  chest_clock_gate u_broadcast_gate (
+    .clk(gated_clock),
+    .enable(fetch[2].valid | reset),
+    .test_enable(scan_en),
+    .gated_clock(broadcast_clock)
+  );
+
+  always_ff @(posedge broadcast_clock) begin
+    broadcast_fields <= {fetch[2].bank, fetch[2].preload, fetch[2].position, pbuf_read_data};
+  end
+
   always_ff @(posedge gated_clock) begin
-    lane_pilot.bank <= fetch[2].bank;
-    lane_pilot.preload <= fetch[2].preload;
-    lane_pilot.position <= fetch[2].position;
-    lane_pilot.data <= pbuf_read_data;
     if (reset) begin
-      lane_pilot.valid <= 1'b0;
+      broadcast_valid <= 1'b0;
     end else begin
-      lane_pilot.valid <= fetch[2].valid && !rollback;
+      broadcast_valid <= fetch[2].valid && !rollback;
     end
   end
+
+  assign lane_pilot = {broadcast_valid, broadcast_fields};
 
   // ready slot
   always_ff @(posedge gated_clock) begin
@@ -369,19 +392,6 @@ module chest_win
       lane_item.slot <= active_slot;
       lane_item.symbol_last <= active_symbol_last && segment_done;
     end
-    segment.carrier <= ready_desc.carrier;
-    segment.coreset <= ready_desc.slots[ready.slot].coreset;
-    segment.symbol <= ready_desc.symbol;
-    segment.first_rb <= ready.first_rb;
-    segment.rbs <= ready.rbs;
-    segment.last <= ready.last;
-    for (int index = 0; index < SLOTS; index++) begin
-      filter_slots[index].valid <= ready_desc.slots[index].valid;
-      filter_slots[index].context_index <= ready_desc.slots[index].context_index;
-      filter_slots[index].starts_occasion <= ready_desc.slots[index].starts_occasion;
-      filter_slots[index].ends_occasion <= ready_desc.slots[index].ends_occasion;
-    end
-    filter_blank <= drop_empty;
     if (reset) begin
       lane_item.valid <= 1'b0;
       issue <= 1'b0;
@@ -397,6 +407,33 @@ module chest_win
     end
   end
 
+  // Segment and tracker slots are taken only with segment_push and
+  // filter_start, which need a free active slot.
+  logic segment_clock;
+
+  chest_clock_gate u_segment_gate (
+    .clk(gated_clock),
+    .enable(!active_valid | reset),
+    .test_enable(scan_en),
+    .gated_clock(segment_clock)
+  );
+
+  always_ff @(posedge segment_clock) begin
+    segment.carrier <= ready_desc.carrier;
+    segment.coreset <= ready_desc.slots[ready.slot].coreset;
+    segment.symbol <= ready_desc.symbol;
+    segment.first_rb <= ready.first_rb;
+    segment.rbs <= ready.rbs;
+    segment.last <= ready.last;
+    for (int index = 0; index < SLOTS; index++) begin
+      filter_slots[index].valid <= ready_desc.slots[index].valid;
+      filter_slots[index].context_index <= ready_desc.slots[index].context_index;
+      filter_slots[index].starts_occasion <= ready_desc.slots[index].starts_occasion;
+      filter_slots[index].ends_occasion <= ready_desc.slots[index].ends_occasion;
+    end
+    filter_blank <= drop_empty;
+  end
+
   // activity, one cycle ahead of every read, broadcast and item
   assign busy = ready_valid | active_valid | !walk_idle | fetch[0].valid | fetch[1].valid |
                 fetch[2].valid | lane_pilot.valid | lane_item.valid | desc_pop;
@@ -410,6 +447,24 @@ module chest_win
       filter_idle <= !busy;
     end
   end
+
+  // Root enable: this cycle's own work, a descriptor change or a new written
+  // count. A ready segment that waits only for out_allow counts as work,
+  // because out_allow is not known a cycle ahead.
+  assign work = walk_moving | take | preload_go | switch_wait | drop_empty | active_valid |
+                fetch[0].valid | fetch[1].valid | fetch[2].valid | lane_pilot.valid | lane_item.valid |
+                desc_pop | issue | segment_push | filter_start;
+
+  // next-cycle events of the pilot buffer, the lanes and the output stage
+  assign fetch_next = shift_go | preload_go;
+  assign lane_next = (fetch[2].valid && !rollback) | item_go;
+  assign item_next = item_go;
+
+  // Every input change needs the root enable in the cycle before.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    ($changed(written_count) | $changed(written_half) | $changed(desc_head_valid) | $changed(desc_next_valid)
+     | $changed(desc_head.sets_ready) | $changed(desc_next.sets_ready) | pbuf_read_miss)
+      |-> $past(work | desc_change | written_change | reset));
 
   // Shift words come from the head, whose pilots are complete. A word past
   // the segment's end makes no read, so the pilot buffer returns zero for it.

@@ -23,7 +23,8 @@ module chest_win_walk
   output win_segment_t segment,
   output logic         segment_valid,
   output logic         segment_which,
-  output logic         idle
+  output logic         idle,
+  output logic         moving
 );
 
   typedef enum logic [3:0] {
@@ -228,6 +229,16 @@ module chest_win_walk
 
   assign segment_which = which;
   assign idle = state == WAIT;
+
+  // WAIT, HOLD and DONE wait for an input, every other state steps on
+  always_comb begin
+    case (state)
+      WAIT: moving = active && desc_valid;
+      HOLD: moving = take;
+      DONE: moving = pop;
+      default: moving = 1'b1;
+    endcase
+  end
 
   // the head is only popped after the walker has left it
   always_ff @(posedge clk) begin
