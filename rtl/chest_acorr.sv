@@ -39,11 +39,14 @@ module chest_acorr
   logic fifo_empty;
   logic sum_busy;
   logic work;
+  logic enable_next;
+
+  assign enable_next = work | stream_next;
 
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(work | stream_next),
+    .enable_next,
     .test_enable(scan_en),
     .gated_clock(unit_clock)
   );
@@ -522,11 +525,11 @@ module chest_acorr
   // The gate opens one cycle after its enable, so every input event needs
   // the enable in the cycle before.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (pilot_valid | pilots_start | pilots_end | take | sum_busy | select_busy) |-> $past(work | stream_next | reset));
+    (pilot_valid | pilots_start | pilots_end | take | sum_busy | select_busy) |-> $past(enable_next | reset));
 
   // The selection reads both lag magnitudes from the two edges before step 1.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    start |-> $past(work | stream_next | reset) && $past(work | stream_next | reset, 2));
+    start |-> $past(enable_next | reset) && $past(enable_next | reset, 2));
 
   // The operand flops are clear whenever the arriving pilot is multiplied.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)

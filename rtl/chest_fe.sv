@@ -98,13 +98,16 @@ module chest_fe
   // root clock, open for a symbol's start and around each pilot
   logic unit_clock;
   logic work;
+  logic enable_next;
   logic seed_busy;
   logic closing;
+
+  assign enable_next = work | arriving;
 
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(work | arriving),
+    .enable_next,
     .test_enable(scan_en),
     .gated_clock(unit_clock)
   );
@@ -349,6 +352,6 @@ module chest_fe
   // in the cycle before the one in which it is visible.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (push | match_valid | match_seen | symbol_start | head_valid | pilot_valid | pilots_end)
-      |-> $past(work | arriving | reset));
+      |-> $past(enable_next | reset));
 
 endmodule

@@ -50,6 +50,7 @@ module chest_lane
 
   logic gated_clock;
   logic busy;
+  logic enable_next;
 
   broadcast_t                  broadcast;
   broadcast_t                  broadcast_delay;
@@ -64,10 +65,12 @@ module chest_lane
                 sideband[0].valid | sideband[1].valid | sideband[2].valid |
                 sideband[3].valid | sideband[4].valid;
 
+  assign enable_next = lane_next | busy;
+
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(lane_next | busy),
+    .enable_next,
     .test_enable(scan_en),
     .gated_clock
   );
@@ -355,7 +358,7 @@ module chest_lane
 
   // Every broadcast and item needs the root enable in the cycle before.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (lane_pilot.valid | lane_item.valid) |-> $past(lane_next | busy | reset));
+    (lane_pilot.valid | lane_item.valid) |-> $past(enable_next | reset));
 
   // Coefficient writes come only while the datapath is idle. Shifts address
   // the active segment, preloads the next, and no shift meets a copy.

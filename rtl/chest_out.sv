@@ -47,6 +47,7 @@ module chest_out
   logic gated_clock;
   logic word_valid;
   logic work;
+  logic enable_next;
 
   // est_ready at the flops
   // est_ready arrives late in the cycle, so every register that it reaches
@@ -85,10 +86,12 @@ module chest_out
     out_idle <= chosen.out_idle;
   end
 
+  assign enable_next = item_next | work;
+
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(item_next | work),
+    .enable_next,
     .test_enable(scan_en),
     .gated_clock
   );
@@ -421,7 +424,7 @@ module chest_out
   assign work = outstanding != '0 || issue || segment_push;
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (issue | segment_push | lane_result[0].valid | word_valid) |-> $past(item_next | work | reset));
+    (issue | segment_push | lane_result[0].valid | word_valid) |-> $past(enable_next | reset));
 
   // no overflow of the FIFO or the word queue
   always_ff @(posedge gated_clock) begin

@@ -30,6 +30,7 @@ module chest_pbuf
   localparam int MACROS = 8;
 
   logic gated_clock;
+  logic enable_next;
 
   logic [2:0]                       write_macro;
   logic [2:0]                       read_macro;
@@ -37,10 +38,12 @@ module chest_pbuf
   logic [1:0]                       missed;
   logic [MACROS-1:0][127:0]         macro_data;
 
+  assign enable_next = fetch_next | read | missed != '0;
+
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(fetch_next | read | missed != '0),
+    .enable_next,
     .test_enable(scan_en),
     .gated_clock
   );
@@ -89,7 +92,7 @@ module chest_pbuf
 
   // a read needs the root enable in the cycle before
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    read |-> $past(fetch_next | read | missed != '0 | reset));
+    read |-> $past(enable_next | reset));
 
   // the window unit reads only pilots that the stream has already written
   always_ff @(posedge clk) begin

@@ -52,6 +52,7 @@ module chest_win
   logic gated_clock;
   logic busy;
   logic work;
+  logic enable_next;
   logic filter_active;
 
   // descriptors as seen from a segment: 0 the head, 1 the next symbol
@@ -74,7 +75,7 @@ module chest_win
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(work | desc_change | written_change),
+    .enable_next,
     .test_enable(scan_en),
     .gated_clock
   );
@@ -451,6 +452,8 @@ module chest_win
   // Root enable: this cycle's own work, a descriptor change or a new written
   // count. A ready segment that waits only for out_allow counts as work,
   // because out_allow is not known a cycle ahead.
+  assign enable_next = work | desc_change | written_change;
+
   assign work = walk_moving | take | preload_go | switch_wait | drop_empty | active_valid |
                 fetch[0].valid | fetch[1].valid | fetch[2].valid | lane_pilot.valid | lane_item.valid |
                 desc_pop | issue | segment_push | filter_start;
@@ -464,7 +467,7 @@ module chest_win
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
     ($changed(written_count) | $changed(written_half) | $changed(desc_head_valid) | $changed(desc_next_valid)
      | $changed(desc_head.sets_ready) | $changed(desc_next.sets_ready) | pbuf_read_miss)
-      |-> $past(work | desc_change | written_change | reset));
+      |-> $past(enable_next | reset));
 
   // Shift words come from the head, whose pilots are complete. A word past
   // the segment's end makes no read, so the pilot buffer returns zero for it.
