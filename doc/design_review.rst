@@ -181,6 +181,70 @@ These changes to the architecture came from implementation and have not yet had 
    * - A symbol whose contexts hold no RB below N_RB ends its occasions with n = 0.
      - Such a context never got its matrix and stayed busy.
      - ``empty``
-   * - Root gates open on each unit's own work and on the load condition of its next input, instead of for the whole symbol; new second-level gates on the stage valids of the first pass, window, lanes and output stage (CHEST specification, Clock gating). This is an RTL change after the freeze.
-     - The one-carrier ratio missed its bound at 54.1% of full load, with the clock tree at 98% and the registers at 63% of their full-load power, because every gate stayed open for the whole symbol while an RE comes every 16 cycles (runs/power-scenarios.rst).
-     - every run (estimates, latency and throughput unchanged), the gate assertions of each unit; the power ratios are not yet measured on a new layout
+
+Clock gating review
+-------------------
+
+The clock gating change (CHEST specification, Clock gating) is an RTL change after the freeze. Its reason is the one-carrier ratio of the fifo-1 power run, 54.1% of full load against a bound of 40%, with the clock tree at 98% and the registers at 63% of their full-load power, because every root gate stayed open for the whole symbol while an RE comes every 16 cycles (runs/power-scenarios.rst). The change was reviewed on its own, by working cases through the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - covered by
+   * - Each root enable is the unit's own work of the cycle OR the load condition of its next input, one cycle ahead, instead of a flag held for the whole symbol. The tracker's enable is unchanged.
+     - At one carrier the root gates of the front end, first pass, window, lanes and output stage are open in 6 to 13% of the cycles instead of 93 to 99% (simulator). The expected one-carrier power is about 12.1 mW, 28% of full load.
+     - every run, with the same cycle counts, latencies and estimates as before; the power runs on a new layout are not yet made
+   * - New second-level gates on the stage valids of the first pass, window, lanes and output stage.
+     - Registers of a stage that only carry data are clocked only with their valid, also at full load. Synthesis gives 100,318 cells, against 101,527 for the frozen netlist.
+     - every run (estimates compared)
+   * - Each unit asserts that every event it consumes comes after a cycle with its root enable high.
+     - A missing enable term shows up at its first event rather than as a wrong estimate many cycles later, or not at all.
+     - compiled in every run; removing any one arrival term, or the first pass's pick term, made the assertion fail in ``one_carrier`` or ``empty``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The last RE (subcarrier 11) opens no front end edge, so ``pilots_end`` comes a cycle late, which takes the first estimate to 25 cycles after an ``est_ready`` stall at LANES = 2, or never comes if ``closing`` is decoded from the input register.
+     - serious
+     - None in the RTL. ``closing`` is set when the last pilot (subcarrier 9 of the last RB) leaves the queue, which follows a pilot handshake, so it keeps its cycle. The specification now says so, and ``closing`` is among the events of the front end's gate assertion.
+     - latency check of every run (``selection`` 24 and ``stalls`` 23, as before the change); front end gate assertion
+   * - G2
+     - Pilot writes reach a shut pilot buffer, because the specification put the macro clock pins on the units' gated clocks, so pilots are lost at one carrier.
+     - serious
+     - None in the RTL, where every macro and its wrapper are on the ungated clock. The specification now says so in Clocks, resets and test, and the clock tree text is corrected.
+     - ``one_carrier`` (pilot buffer gate open in 2.9% of the cycles, every estimate matches)
+   * - G3
+     - Coefficient writes come only while every lane's gate is shut, so the tables keep their power-up contents.
+     - serious
+     - None in the RTL, for the same reason as G2, and the specification says so.
+     - every run, which loads the coefficient table over APB with every lane shut before its first symbol
+   * - G4
+     - The input data gate is listed under the front end's root gate, which would lose the data of every pilot RE, and the example has the gate reopened by the RE before a pilot.
+     - minor
+     - The input data gate is a first-level gate on the ungated clock, as in the RTL. Text and example corrected.
+     - ``one_carrier`` (front end gate open in 5.9% of the cycles, every estimate matches)
+   * - G5
+     - If the pilot wrapper's read flags sat behind the pilot buffer's gate, a read word would not return to zero and would be ORed into the next broadcast.
+     - minor
+     - None in the RTL, where the flags are in the wrapper on the ungated clock. Stated in the specification.
+     - every run (broadcast words checked through the estimates)
+   * - G6
+     - The specification gave no estimate of what the change leaves: the sequencer and the tree above the gate copies keep switching, so neither bound follows from the text.
+     - minor
+     - Expected power added, from the fifo-1 breakdown and the simulated duties: about 12.1 mW at one carrier (28%), with a floor of about 3.3 mW of tree above the outermost gates and 0.63 mW of sequencer registers. The gate copies stay, because the enables meet setup only with them, and the sequencer stays ungated, because the estimate meets the bound with 12 points to spare.
+     - the power runs on a new layout (not yet made)
+   * - G7
+     - The front end's edge count at a symbol's start holds only for an unmatched symbol. A matched one opens about 9 edges.
+     - minor
+     - Corrected to about 9 for a matched symbol and 6 for an unmatched one.
+     - none (text only)

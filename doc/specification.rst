@@ -274,7 +274,7 @@ Every macro sits behind a wrapper with its own clock enable, which is high only 
 Clocks, resets and test
 -----------------------
 
-``clk`` enters on the west edge. Each clk-domain unit except the sequencer has a root gate (``chest_root_gate``): an integrated clock gate behind the clock-gate wrapper and an enable flop beside it. The enable flop loads ``enable_next`` at the end of cycle n, and the registers behind the gate then take the edge that ends cycle n + 1. Its input is formed from flops, ports and short logic of the cycle before, so no late logic reaches a gate near the root. Register groups below a root gate have second-level gates, whose enable is formed in the cycle of the edge that it passes, mostly from the valid bit of the stage that feeds them. The gates' test enable is ``scan_en``. Each domain's synchronized reset is ORed into every gate enable, and the enable flops load the reset, so every register sees clock edges while it is in reset. The reset and handshake synchronizers, the front end's handshake, sideband and position counters and the sequencer run on the ungated clock.
+``clk`` enters on the west edge. Each clk-domain unit except the sequencer has a root gate (``chest_root_gate``): an integrated clock gate behind the clock-gate wrapper and an enable flop beside it. The enable flop loads ``enable_next`` at the end of cycle n, and the registers behind the gate then take the edge that ends cycle n + 1. Its input is formed from flops, ports and short logic of the cycle before, so no late logic reaches a gate near the root. Register groups below a root gate have second-level gates, whose enable is formed in the cycle of the edge that it passes, mostly from the valid bit of the stage that feeds them. The gates' test enable is ``scan_en``. Each domain's synchronized reset is ORed into every gate enable, and the enable flops load the reset, so every register sees clock edges while it is in reset. The reset and handshake synchronizers, the sequencer, the front end's handshake, sideband, position counters and input data gate, and every macro with the read flags and read register of its wrapper run on the ungated clock. A macro access therefore never waits for a root gate. This matters for pilot writes, which come while the pilot buffer's gate is shut, and for coefficient writes, which come only while every lane's gate is shut.
 
 Resets are synchronous inside. The synchronizers are listed in CHEST interface (Resets). In test mode a synchronizer passes its port reset straight through. The port's share of that multiplexer is a kept net, the AND of ``test_mode`` and the port, so that synthesis cannot fold the port into the logic behind the reset, and case analysis makes it constant in functional mode. ``re_ready``, ``est_valid`` and ``cov_valid`` are ANDed with the inverse of the synchronized clk reset, which is a flop output.
 
@@ -309,7 +309,7 @@ Root gates
    * - front end
      - the handshake of a symbol's first RE, or of an RE on a pilot subcarrier (1, 5 or 9) of a symbol that is matched or not yet matched. The second is the enable of the input data gate, without the reset
      - a pilot in the input register to be pushed, the match not yet known (``!known``), ``match_seen``, ``symbol_start``, pilot queue not empty, seed pipeline busy, ``pilot_valid``, ``pilots_start``, ``closing``, ``pilots_end``
-     - about 6 at a symbol's start and 4 a pilot
+     - about 9 at the start of a matched symbol, 6 at an unmatched one, and 4 a pilot
    * - first pass
      - the front end's load conditions of ``pilot_valid``, ``pilots_start`` and ``pilots_end`` (``stream_next``: the pilot kept, the match seen as matched, ``closing``)
      - ``pilot_valid``, ``pilots_start``, ``pilots_end``, pilot FIFO not empty, phases 1 and 2, the pick flags of the dot and antenna stages, ``end_pending``, ``clear_pending``, selection running
@@ -335,7 +335,7 @@ Root gates
      - symbols started and not ended, residuals in flight, write-back, finish and output busy, ``occasion_done`` (unchanged)
      - the filtering burst and the write-back
 
-For example, take a pilot on subcarrier 5 at one carrier, whose RE is transferred at ``re_*`` in cycle n. The front end's arrival term opens the edge that ends cycle n + 1, which pushes the pilot into the queue. In cycle n + 2 the queue is not empty, the pilot is popped and descrambled, and ``stream_next`` is high. In cycle n + 3 ``pilot_valid`` is high and the written count moves at its end. The front end's gate passes the edges that end cycles n + 1 to n + 4 and then stays shut until the RE before the next pilot subcarrier, 64 cycles later. The first pass takes the pilot into phase 0 in cycle n + 3, runs phases 1 and 2 in n + 4 and n + 5, and writes the three sums at the ends of n + 5, n + 6 and n + 7. Its gate passes the edges that end cycles n + 3 to n + 8. The window sees the new written count in n + 4, so its gate passes the edge that ends n + 4, and more if the pilot lets a preload go.
+For example, take a pilot on subcarrier 5 at one carrier, whose RE is transferred at ``re_*`` in cycle n. The front end's arrival term opens the edge that ends cycle n + 1, which pushes the pilot into the queue. In cycle n + 2 the queue is not empty, the pilot is popped and descrambled, and ``stream_next`` is high. In cycle n + 3 ``pilot_valid`` is high and the written count moves at its end. The front end's gate passes the edges that end cycles n + 1 to n + 4 and then stays shut until the next pilot RE, about 64 cycles later, whose handshake opens it again. The first pass takes the pilot into phase 0 in cycle n + 3, runs phases 1 and 2 in n + 4 and n + 5, and writes the three sums at the ends of n + 5, n + 6 and n + 7. Its gate passes the edges that end cycles n + 3 to n + 8. The window sees the new written count in n + 4, so its gate passes the edge that ends n + 4, and more if the pilot lets a preload go.
 
 Hazards
 ^^^^^^^
@@ -346,7 +346,7 @@ Set selection. While idle, the selection alternates its one magnitude adder betw
 
 Sorted thresholds. The sorted SNR thresholds, their bit lengths and the digits of the largest are registered two stages deep on the first pass's clock, and are read from step 1 on. The thresholds change only while every context is disabled, so the first selection after a change belongs to a symbol matched later. Its ``pilots_start`` edge and the two edges before its step 1 give at least three open edges after the change.
 
-Front end. The front end reads the sequencer's match in place. The next symbol's match comes four cycles after that symbol's first RE, while ``known`` is low, so the gate is open when ``match_valid`` is high and in the cycle after. The first RE's handshake is an arrival term, so a symbol that starts while the previous one is still running (an abort) is seen in its ``symbol_start`` cycle. A pilot of RB 0 that arrives before the match is pushed while ``known`` is low.
+Front end. ``closing``, which starts ``pilots_end``, is set when the symbol's last pilot (subcarrier 9 of its last RB) leaves the pilot queue, not by the handshake of the last RE. That pilot's handshake is an arrival term and the queue is work until it has left, so ``closing`` and ``pilots_end`` come in the same cycles as when free-running, even while the pacing holds the last RE. The front end reads the sequencer's match in place. The next symbol's match comes four cycles after that symbol's first RE, while ``known`` is low, so the gate is open when ``match_valid`` is high and in the cycle after. The first RE's handshake is an arrival term, so a symbol that starts while the previous one is still running (an abort) is seen in its ``symbol_start`` cycle. A pilot of RB 0 that arrives before the match is pushed while ``known`` is low.
 
 Latency and throughput. Each arrival term is the load condition of the register that carries the event, so every gate is open in the cycle in which its event first becomes visible, and no stage waits for its clock. Only edges that change no register are removed, so every unit behaves cycle for cycle as when free-running. The 24-cycle latency, the throughput and the estimates are unchanged.
 
@@ -409,12 +409,63 @@ The new second-level gates take the valid bit of the stage that feeds each regis
      - segment queue entry
      - ``segment_push`` with the write pointer on it
 
-The other second-level gates are unchanged: the front end's input data, queue entries, Gold generators and pilot register, the first pass's FIFO entries, operands, digits, banks and selection registers, the lanes' staging and active banks, window and multiply-add stages, the estimate register, and the tracker's rings, products and state registers. The macro wrappers' read registers keep their own gates on the free clock, opened by the read flag.
+The front end's input data gate is a first-level gate on the ungated clock, beside the root gate, and is unchanged. The other second-level gates are unchanged too: the front end's queue entries, Gold generators and pilot register, the first pass's FIFO entries, operands, digits, banks and selection registers, the lanes' staging and active banks, window and multiply-add stages, the estimate register, and the tracker's rings, products and state registers. The macro wrappers' read registers keep their own gates on the free clock, opened by the read flag.
+
+Expected power
+^^^^^^^^^^^^^^
+
+The change can only remove the clock power of the root gates' subtrees: their gates, clock buffers and register clock pins. The per-unit breakdown of the fifo-1 power run gives each subtree at one carrier, and the simulator gives each root gate's duty (the share of cycles with the enable flop high, counted from the first RE) before and after the change. Scaling each subtree by the ratio of its duties gives the estimate below. The logic, the registers' data switching, the sequencer and the tree above the outermost gates stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - root gate
+     - subtree at one carrier (mW)
+     - duty before
+     - duty after
+     - expected (mW)
+   * - front end
+     - 1.03
+     - 0.934
+     - 0.059
+     - 0.07
+   * - first pass
+     - 5.43
+     - 0.934
+     - 0.088
+     - 0.51
+   * - window
+     - 1.45
+     - 0.993
+     - 0.131
+     - 0.19
+   * - lane 0
+     - 1.38
+     - 0.993
+     - 0.117
+     - 0.16
+   * - lane 1
+     - 1.08
+     - 0.993
+     - 0.117
+     - 0.13
+   * - output stage
+     - 2.16
+     - 0.993
+     - 0.117
+     - 0.25
+   * - tracker
+     - 0.57
+     - 0.120
+     - 0.120
+     - 0.57
+
+The pilot buffer's subtree holds two flops and is left out. The subtrees drop by 11.2 mW, so the one-carrier standard-cell power should come to about 12.1 mW, 28% of the 43.11 mW of full load, against the bound of 40%. The floor that the change leaves is about 3.3 mW of clock tree above the outermost gates (1.37 mW of it in the sequencer, which has no root gate) and the sequencer's 0.63 mW of registers. At full load no root duty rises, and the pilot buffer's falls from 0.995 to 0.244, so full load does not grow beyond the new gates' own cells. In the idle run the front end's duty goes from 0.1% to 0.2% of the cycles, a few microwatts, so idle stays at 12.1%. These are estimates until the power runs are repeated on a new layout.
 
 Clock tree and hold
 -------------------
 
-Each clock gets one tree, built after placement with its skew bounded at 30 ps, close to the spread of port registers around their mean arrival that sign-off allows at ASAP7. The tree uses RVT BUFx4, BUFx8 and BUFx12. Clock nets route on M4 to M7, so their wires are estimated with M5's resistance rather than the platform's default, which is about three times higher. The macro clock pins stay on the gated clock of their unit, so the builder hangs them on the register tree and balances them against the flops of that unit.
+Each clock gets one tree, built after placement with its skew bounded at 30 ps, close to the spread of port registers around their mean arrival that sign-off allows at ASAP7. The tree uses RVT BUFx4, BUFx8 and BUFx12. Clock nets route on M4 to M7, so their wires are estimated with M5's resistance rather than the platform's default, which is about three times higher. The macro clock pins are on the ungated clock, and the builder hangs them on the register tree and balances them against the flops of their unit.
 
 The tree builder copies every clock gate, one copy beside each group of its registers, so that a copy reaches its registers through one or two buffer levels. A single gate would drive a subtree of its own and lead its registers by that subtree's delay, about 300 ps at the slow corner for a root gate, and every enable path into it would lose that much of the cycle. The gates whose enables come from ports (``re_valid``, ``est_ready`` and ``cov_ready`` into the input and output data gates) and the set selection, whose operands sit behind a second-level gate, missed setup that way. The root enable flops are leaves like the other flops and do not sit on the gate's input net. Their one-cycle-ahead enable logic fits into a cycle between leaves, but not into one that ends 300 ps early, while the short path from the enable flop to its gate still meets the gating check.
 

@@ -351,7 +351,7 @@ module chest_fe
   // The gate opens a cycle after its enable, so every event needs the enable
   // in the cycle before the one in which it is visible.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (push | match_valid | match_seen | symbol_start | head_valid | pilot_valid | pilots_end)
+    (push | match_valid | match_seen | symbol_start | head_valid | pilot_valid | closing | pilots_end)
       |-> $past(enable_next | reset));
 
 endmodule
