@@ -336,3 +336,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,579
      - `make-signoff-3 <make-signoff-3.rst>`_
+   * - gating-rtl
+     - 5a38c0e
+     - synthesis (100,318 cells)
+     - -366 (ideal clocks, before repair)
+     - -375
+     - -
+     - -
+     - -
+     - 31,541
+     - `clock-gating-rtl <clock-gating-rtl.rst>`_

@@ -2,9 +2,9 @@
 
 CHEST is the PDCCH DMRS channel estimator of an NR handset modem. It takes the REs of four receive antennas from the FFT, keeps the DMRS of every configured CORESET, descrambles them into least-squares pilots, picks one of 32 Wiener coefficient sets per CORESET and symbol from the pilots' autocorrelation, and filters the pilots into an estimate for every RE. A tracker averages the 4x4 noise covariance of each CORESET across monitoring occasions. The block is hardened flat on ASAP7 at 1.475 GHz with two filter lanes (`LANES = 2` in `chest_pkg`) and 15 SRAM macros.
 
-The design is **not signed off**. In the layout flow of this commit, setup and hold are met at every corner and mode, both in the flow and at sign-off, the static drop is met, the router leaves no violation, and the routed netlist is proved equal to the RTL. A complete `make signoff` of the previous layout passed 28 sign-off checks and failed the static drop, which this commit's floorplan mends. The one-carrier power ratio misses its bound. What stays open is listed under Status below.
+The design is **not signed off**. In the layout flow of this commit, setup and hold are met at every corner and mode, both in the flow and at sign-off, the static drop is met, the router leaves no violation, and the routed netlist is proved equal to the RTL. A complete `make signoff` of the previous layout passed 28 sign-off checks and failed the static drop, which this commit's floorplan mends. The one-carrier power ratio missed its bound on that layout, and the RTL has since been changed so that each unit's clock follows its work. That change is not yet measured on a layout. What stays open is listed under Status below.
 
-The RTL is frozen at `94eb741`. The frozen netlist synthesizes to 101,527 cells, and 63% starting utilization gives a core of 276.21 x 184.14 um in a die of 280.53 x 188.46 um. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at `94eb741`, with one later change, the clock gating of doc/design_review.rst (Clock gating review), which synthesizes to 100,318 cells. The frozen netlist synthesizes to 101,527 cells, and 63% starting utilization gives a core of 276.21 x 184.14 um in a die of 280.53 x 188.46 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 ![Routed layout](doc/images/chest_layout.png)
 
@@ -35,7 +35,7 @@ Figures name their run. "fifo-1" is the flow of `71b2763`, whose layout scripts 
 | scan | 16 chains (14 on clk, 2 on pclk), shifted through on the routed netlist | 16 of 16 shifted | `make check-scan-shift`, make signoff |
 | reset | no control output unknown after reset, four-state | 835 checks pass on the RTL and on the routed netlist | `make check-xreset-netlist`, make signoff |
 | idle power | at most 15% of full load (standard cells) | 12.1% (5.22 of 43.11 mW) | power |
-| one-carrier power | at most 40% of full load (standard cells) | **54.1% (23.34 of 43.11 mW), missed** | power |
+| one-carrier power | at most 40% of full load (standard cells) | **54.1% (23.34 of 43.11 mW), missed**; about 28% expected after the gating change (estimate) | power; CHEST specification, Expected power |
 | static IR drop, sign-off | at most 2.4% at the workload's power | 1.76% (12.3 mV) (make signoff: 2.51%, failed) | sign-off ir check, fifo-1 |
 | static IR drop, three runs | at most 3% a rail at 1.25 times each run's power | 1.67% full load, 1.53% one carrier, 1.49% idle (worst rail) | power |
 
@@ -45,7 +45,7 @@ Closed: the specification, interface and design review table (doc/); the referen
 
 Open:
 
-- the one-carrier power ratio is 54.1% against 40% (`power_ratios` in `signoff/pending`). The units' clock gates stay open for a whole symbol, so at one RE in 16 cycles the clock tree and the registers draw nearly what they draw at full load. Gates that follow each pipeline stage's valid signal are needed, which is an RTL change after the freeze with runs/power-scenarios.rst as its reason;
+- the one-carrier power ratio is 54.1% against 40% on fifo-1 (`power_ratios` in `signoff/pending`), because the units' clock gates stayed open for a whole symbol. The RTL now opens each root gate on the unit's own work and next input, with second-level gates on the stage valids (CHEST specification, Clock gating). In the simulator the root gates at one carrier are open in 6 to 13% of the cycles instead of 93 to 99%, and every bench run gives the same cycles, estimates and latency. The expected ratio is about 28%, but the layout and the power runs have not been repeated, so the item stays pending. The timing of the new enables is unchecked beyond synthesis;
 - `make signoff` has not been run on this commit's layout. On fifo-1 the sign-off command's slack, electrical, equiv, rtl, structure, grid, ir, placement, routing and rebuilt checks passed in one run, and DRC, LVS, gate-level simulation, crossings and the rest were last run on the gates-4 layout. The record file runs/signoff.csv holds the figures of an earlier `--record` run on the gates-4 layout and lacks five figures, so the record check failed in the make signoff run (`chest:record:*` in `signoff/pending`). A `--record` run on fifo-1 passed every check it reached (bench, size, placement, routing, power, slack, ir) and was stopped in the exceptions check for time, before it wrote the file;
 - global-route overflow of 51 tracks on 50 edges over the west FIFO macro and south-east of the state macro; the detailed router clears it (`flow_global_overflow` in `signoff/pending`);
 - setup slack is +0.1 ps in the flow and +4.4 ps at sign-off, and hold +2.2 ps in the flow at the fast corner, so a small change of placement can bring a miss back. Moving the FIFO macros by under a micron cost 29 ps at placement, which the ECO then recovered;
