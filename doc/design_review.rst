@@ -139,49 +139,6 @@ Second review
      - Symbols that match no CORESET clock only the handshake and symbol tracking; idle power is measured with four carriers' REs arriving and no occasion.
      - ``idle`` (power activity)
 
-Changes since the reviews
--------------------------
-
-These changes to the architecture came from implementation and have not yet had a review of their own. Each is covered by the runs named.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - change
-     - reason
-     - covered by
-   * - Configuration registers stand in the clk domain and every access crosses by the handshake.
-     - Closes the stale busy window of S2 at its cause.
-     - ``apb``, ``resets``
-   * - The first pass serves a pilot every three cycles with a four-entry queue, instead of one a cycle.
-     - The full-rate product array alone was about 65,000 cells. Pilots arrive one in four cycles apart from a burst of four at a symbol's start.
-     - every run (sets compared through the estimates), ``fullscale``
-   * - An enabled context starts its next occasion while the previous occasion's matrix is still being computed.
-     - Otherwise occasions in back-to-back symbols or slots were missed. Pacing holds the new occasion's last RE until the earlier matrix has left, so no matrix is overwritten.
-     - ``apb``, ``resets``, ``covblock``
-   * - The tracker writes each symbol's sums back in order at the symbol's end, with no forwarding.
-     - In-order write-back means no read can overtake a write of the same context.
-     - ``workload``, ``segments``
-   * - The RTL supports LANES = 2 and 4 only, and the block is built with LANES = 2 (15 macros, half an RE a cycle).
-     - Lanes 3 and 5 need per-lane window state and a skid word (R15). Four lanes cannot come under the flow's 110,000-cell limit (runs/synthesis-trial.rst).
-     - every run at LANES = 2; all twelve runs also pass at LANES = 4 from cases written for it
-   * - The pacing bound counts the symbol's own first RE: earlier unissued REs and that RE fit in 13 lane cycles.
-     - At LANES = 2 the FIFO route after an output stall made a latency of 25 (runs/first-pass-shrink.rst).
-     - ``stalls``, ``apb``, latency checked in every run
-   * - The tracker keeps four accumulator rings, chosen by a base that steps each symbol, instead of two sets of three slots, and relies on symbol spacing rather than an interlock.
-     - The two sets and their selects were most of the tracker's cells and its worst path (runs/tracker-shrink.rst). The spacing leaves 5 cycles at LANES = 4 and 16 at LANES = 2.
-     - assertions in the tracker, compiled in every run; no run sits at the 5-cycle margin
-   * - The front end reads the sequencer's match in place instead of keeping its own copy.
-     - Saves 265 registers. The match changes four cycles into the next symbol, after the previous symbol's pilots have left the queue; this rests on that timing and is not proved.
-     - every run
-   * - Covariance matrices leave in the order their occasions finish (symbol order, then ascending context within a symbol).
-     - Context order among pending matrices depended on ``cov_ready`` and the divider's timing and could not be predicted from the streams.
-     - ``covblock``; no run yet holds two pending matrices from different symbols with the higher context first
-   * - A symbol whose contexts hold no RB below N_RB ends its occasions with n = 0.
-     - Such a context never got its matrix and stayed busy.
-     - ``empty``
-
 Clock gating review
 -------------------
 
@@ -248,3 +205,46 @@ The clock gating change (CHEST specification, Clock gating) is an RTL change aft
      - minor
      - Corrected to about 9 for a matched symbol and 6 for an unmatched one.
      - none (text only)
+
+Changes since the reviews
+-------------------------
+
+These changes to the architecture came from implementation and have not yet had a review of their own. Each is covered by the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - covered by
+   * - Configuration registers stand in the clk domain and every access crosses by the handshake.
+     - Closes the stale busy window of S2 at its cause.
+     - ``apb``, ``resets``
+   * - The first pass serves a pilot every three cycles with a four-entry queue, instead of one a cycle.
+     - The full-rate product array alone was about 65,000 cells. Pilots arrive one in four cycles apart from a burst of four at a symbol's start.
+     - every run (sets compared through the estimates), ``fullscale``
+   * - An enabled context starts its next occasion while the previous occasion's matrix is still being computed.
+     - Otherwise occasions in back-to-back symbols or slots were missed. Pacing holds the new occasion's last RE until the earlier matrix has left, so no matrix is overwritten.
+     - ``apb``, ``resets``, ``covblock``
+   * - The tracker writes each symbol's sums back in order at the symbol's end, with no forwarding.
+     - In-order write-back means no read can overtake a write of the same context.
+     - ``workload``, ``segments``
+   * - The RTL supports LANES = 2 and 4 only, and the block is built with LANES = 2 (15 macros, half an RE a cycle).
+     - Lanes 3 and 5 need per-lane window state and a skid word (R15). Four lanes cannot come under the flow's 110,000-cell limit (runs/synthesis-trial.rst).
+     - every run at LANES = 2; all twelve runs also pass at LANES = 4 from cases written for it
+   * - The pacing bound counts the symbol's own first RE: earlier unissued REs and that RE fit in 13 lane cycles.
+     - At LANES = 2 the FIFO route after an output stall made a latency of 25 (runs/first-pass-shrink.rst).
+     - ``stalls``, ``apb``, latency checked in every run
+   * - The tracker keeps four accumulator rings, chosen by a base that steps each symbol, instead of two sets of three slots, and relies on symbol spacing rather than an interlock.
+     - The two sets and their selects were most of the tracker's cells and its worst path (runs/tracker-shrink.rst). The spacing leaves 5 cycles at LANES = 4 and 16 at LANES = 2.
+     - assertions in the tracker, compiled in every run; no run sits at the 5-cycle margin
+   * - The front end reads the sequencer's match in place instead of keeping its own copy.
+     - Saves 265 registers. The match changes four cycles into the next symbol, after the previous symbol's pilots have left the queue; this rests on that timing and is not proved.
+     - every run
+   * - Covariance matrices leave in the order their occasions finish (symbol order, then ascending context within a symbol).
+     - Context order among pending matrices depended on ``cov_ready`` and the divider's timing and could not be predicted from the streams.
+     - ``covblock``; no run yet holds two pending matrices from different symbols with the higher context first
+   * - A symbol whose contexts hold no RB below N_RB ends its occasions with n = 0.
+     - Such a context never got its matrix and stayed busy.
+     - ``empty``

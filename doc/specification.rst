@@ -384,10 +384,6 @@ The new second-level gates take the valid bit of the stage that feeds each regis
      - ``u_broadcast_gate``
      - broadcast word, bank, preload flag and position
      - the last fetch stage valid
-   * - window
-     - ``u_segment_gate``
-     - segment descriptor, tracker slots and the blank flag
-     - no active segment (a segment switch or a blank drop is possible)
    * - lane
      - ``u_broadcast_gate``
      - delayed broadcast word, without its valid

@@ -499,6 +499,21 @@ module chest_acorr
     end
   end
 
+  // Work of this cycle, which keeps the gate open for the next one. A pick
+  // that is set must reach its bank before the gate closes, or the next open
+  // edge would add its product again.
+  assign work = pilot_valid | pilots_start | pilots_end | ~fifo_empty | engine_busy | sum_busy
+              | end_pending | clear_pending | select_busy;
+
+  // The gate opens one cycle after its enable, so every input event needs
+  // the enable in the cycle before.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (pilot_valid | pilots_start | pilots_end | take | sum_busy | select_busy) |-> $past(enable_next | reset));
+
+  // The selection reads both lag magnitudes from the two edges before step 1.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    start |-> $past(enable_next | reset) && $past(enable_next | reset, 2));
+
   // set selection
   chest_acorr_select u_select (
     .clk(unit_clock),
@@ -515,21 +530,6 @@ module chest_acorr
     .set_slot,
     .set_value
   );
-
-  // Work of this cycle, which keeps the gate open for the next one. A pick
-  // that is set must reach its bank before the gate closes, or the next open
-  // edge would add its product again.
-  assign work = pilot_valid | pilots_start | pilots_end | ~fifo_empty | engine_busy | sum_busy
-              | end_pending | clear_pending | select_busy;
-
-  // The gate opens one cycle after its enable, so every input event needs
-  // the enable in the cycle before.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (pilot_valid | pilots_start | pilots_end | take | sum_busy | select_busy) |-> $past(enable_next | reset));
-
-  // The selection reads both lag magnitudes from the two edges before step 1.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    start |-> $past(enable_next | reset) && $past(enable_next | reset, 2));
 
   // The operand flops are clear whenever the arriving pilot is multiplied.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)

@@ -75,6 +75,10 @@ module chest_lane
     .gated_clock
   );
 
+  // Every broadcast and item needs the root enable in the cycle before.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (lane_pilot.valid | lane_item.valid) |-> $past(enable_next | reset));
+
   // antennas of this lane out of the broadcast word
   assign broadcast.valid = lane_pilot.valid;
   assign broadcast.bank = lane_pilot.bank;
@@ -355,10 +359,6 @@ module chest_lane
   assign lane_result.pilot_re = sideband[MAC_STAGES-1].pilot_re;
   assign lane_result.slot = sideband[MAC_STAGES-1].slot;
   assign lane_result.symbol_last = sideband[MAC_STAGES-1].symbol_last;
-
-  // Every broadcast and item needs the root enable in the cycle before.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (lane_pilot.valid | lane_item.valid) |-> $past(enable_next | reset));
 
   // Coefficient writes come only while the datapath is idle. Shifts address
   // the active segment, preloads the next, and no shift meets a copy.

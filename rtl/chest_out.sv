@@ -86,6 +86,13 @@ module chest_out
     out_idle <= chosen.out_idle;
   end
 
+  // Every issued RE is outstanding until it is transferred, so the words in
+  // the gather, FIFO, skid and estimate registers are all covered by it.
+  assign work = outstanding != '0 || issue || segment_push;
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (issue | segment_push | lane_result[0].valid | word_valid) |-> $past(enable_next | reset));
+
   assign enable_next = item_next | work;
 
   chest_root_gate u_root_gate (
@@ -418,13 +425,6 @@ module chest_out
   end
 
   assign est_valid = word_valid & ~reset;
-
-  // Every issued RE is outstanding until it is transferred, so the words in
-  // the gather, FIFO, skid and estimate registers are all covered by it.
-  assign work = outstanding != '0 || issue || segment_push;
-
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (issue | segment_push | lane_result[0].valid | word_valid) |-> $past(enable_next | reset));
 
   // no overflow of the FIFO or the word queue
   always_ff @(posedge gated_clock) begin

@@ -48,6 +48,10 @@ module chest_pbuf
     .gated_clock
   );
 
+  // a read needs the root enable in the cycle before
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    read |-> $past(enable_next | reset));
+
   assign write_macro = {write_half, write_index[1:0]};
   assign read_macro = {read_half, read_index[1:0]};
   assign miss = read && write && read_macro == write_macro;
@@ -89,10 +93,6 @@ module chest_pbuf
   end
 
   assign read_miss = missed[1];
-
-  // a read needs the root enable in the cycle before
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    read |-> $past(enable_next | reset));
 
   // the window unit reads only pilots that the stream has already written
   always_ff @(posedge clk) begin

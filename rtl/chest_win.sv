@@ -393,6 +393,19 @@ module chest_win
       lane_item.slot <= active_slot;
       lane_item.symbol_last <= active_symbol_last && segment_done;
     end
+    segment.carrier <= ready_desc.carrier;
+    segment.coreset <= ready_desc.slots[ready.slot].coreset;
+    segment.symbol <= ready_desc.symbol;
+    segment.first_rb <= ready.first_rb;
+    segment.rbs <= ready.rbs;
+    segment.last <= ready.last;
+    for (int index = 0; index < SLOTS; index++) begin
+      filter_slots[index].valid <= ready_desc.slots[index].valid;
+      filter_slots[index].context_index <= ready_desc.slots[index].context_index;
+      filter_slots[index].starts_occasion <= ready_desc.slots[index].starts_occasion;
+      filter_slots[index].ends_occasion <= ready_desc.slots[index].ends_occasion;
+    end
+    filter_blank <= drop_empty;
     if (reset) begin
       lane_item.valid <= 1'b0;
       issue <= 1'b0;
@@ -408,46 +421,9 @@ module chest_win
     end
   end
 
-  // Segment and tracker slots are taken only with segment_push and
-  // filter_start, which need a free active slot.
-  logic segment_clock;
-
-  chest_clock_gate u_segment_gate (
-    .clk(gated_clock),
-    .enable(!active_valid | reset),
-    .test_enable(scan_en),
-    .gated_clock(segment_clock)
-  );
-
-  always_ff @(posedge segment_clock) begin
-    segment.carrier <= ready_desc.carrier;
-    segment.coreset <= ready_desc.slots[ready.slot].coreset;
-    segment.symbol <= ready_desc.symbol;
-    segment.first_rb <= ready.first_rb;
-    segment.rbs <= ready.rbs;
-    segment.last <= ready.last;
-    for (int index = 0; index < SLOTS; index++) begin
-      filter_slots[index].valid <= ready_desc.slots[index].valid;
-      filter_slots[index].context_index <= ready_desc.slots[index].context_index;
-      filter_slots[index].starts_occasion <= ready_desc.slots[index].starts_occasion;
-      filter_slots[index].ends_occasion <= ready_desc.slots[index].ends_occasion;
-    end
-    filter_blank <= drop_empty;
-  end
-
   // activity, one cycle ahead of every read, broadcast and item
   assign busy = ready_valid | active_valid | !walk_idle | fetch[0].valid | fetch[1].valid |
                 fetch[2].valid | lane_pilot.valid | lane_item.valid | desc_pop;
-
-  always_ff @(posedge gated_clock) begin
-    if (reset) begin
-      filter_active <= 1'b0;
-      filter_idle <= 1'b1;
-    end else begin
-      filter_active <= desc_head_valid | desc_next_valid | busy;
-      filter_idle <= !busy;
-    end
-  end
 
   // Root enable: this cycle's own work, a descriptor change or a new written
   // count. A ready segment that waits only for out_allow counts as work,
@@ -468,6 +444,16 @@ module chest_win
     ($changed(written_count) | $changed(written_half) | $changed(desc_head_valid) | $changed(desc_next_valid)
      | $changed(desc_head.sets_ready) | $changed(desc_next.sets_ready) | pbuf_read_miss)
       |-> $past(enable_next | reset));
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      filter_active <= 1'b0;
+      filter_idle <= 1'b1;
+    end else begin
+      filter_active <= desc_head_valid | desc_next_valid | busy;
+      filter_idle <= !busy;
+    end
+  end
 
   // Shift words come from the head, whose pilots are complete. A word past
   // the segment's end makes no read, so the pilot buffer returns zero for it.

@@ -227,9 +227,6 @@ module chest_win_walk
     end
   end
 
-  assign segment_which = which;
-  assign idle = state == WAIT;
-
   // WAIT, HOLD and DONE wait for an input, every other state steps on
   always_comb begin
     case (state)
@@ -239,6 +236,9 @@ module chest_win_walk
       default: moving = 1'b1;
     endcase
   end
+
+  assign segment_which = which;
+  assign idle = state == WAIT;
 
   // the head is only popped after the walker has left it
   always_ff @(posedge clk) begin

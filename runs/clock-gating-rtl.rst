@@ -67,14 +67,14 @@ A second probe folded every port output into a checksum each cycle. The gated RT
 
 Removing any one arrival term from the front end, first pass, pilot buffer, window, lanes or output stage, the first pass's pick term or the front end's ``!known`` term made that unit's gate assertion fail in ``one_carrier`` (``closing`` in ``empty``).
 
-The four-state reset check passes on the RTL and on the synthesized netlist (835 checks each). Synthesis of ``5a38c0e``, whose RTL differs from the latest only by one assertion, gives 100,318 cells (101,527 frozen), 22,848 registers and 31,541 um2::
+The four-state reset check passes on the RTL and on the synthesized netlist (835 checks each). Synthesis of ``5a38c0e`` gives 100,318 cells (101,527 frozen), 22,848 registers and 31,541 um2::
 
    cells 100318
    registers 22848
    worst slack -365.9652
    slacks are by ideal clocks and wires by fan-out alone, before any repair
 
-The worst paths run from ``u_fe.pilot`` through an unbuffered fan-out of 18 into the first pass's ``reduced_q``, the direct operand path that placement repairs, and no enable of the change is among the listed paths.
+The later commits add an assertion and drop the window's gate on the segment descriptor, which put an enable change next to lines that another branch edits, and were not synthesized again. The worst paths run from ``u_fe.pilot`` through an unbuffered fan-out of 18 into the first pass's ``reduced_q``, the direct operand path that placement repairs, and no enable of the change is among the listed paths.
 
 Not checked
 -----------
