@@ -15,7 +15,7 @@ module chest_pbuf
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,
-  input  logic                  filter_active,
+  input  logic                  fetch_next,
   input  logic                  write,
   input  logic                  write_half,
   input  logic [PILOT_BITS-1:0] write_index,
@@ -30,6 +30,7 @@ module chest_pbuf
   localparam int MACROS = 8;
 
   logic gated_clock;
+  logic enable_next;
 
   logic [2:0]                       write_macro;
   logic [2:0]                       read_macro;
@@ -37,10 +38,12 @@ module chest_pbuf
   logic [1:0]                       missed;
   logic [MACROS-1:0][127:0]         macro_data;
 
+  assign enable_next = fetch_next | read | missed != '0;
+
   chest_root_gate u_root_gate (
     .clk,
     .reset,
-    .enable_next(filter_active),
+    .enable_next,
     .test_enable(scan_en),
     .gated_clock
   );
@@ -99,6 +102,10 @@ module chest_pbuf
       reset_seen <= 1'b1;
     end
   end
+
+  // a read needs the root enable in the cycle before
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
+    read |-> $past(enable_next | reset));
 
   // the window unit reads only pilots that the stream has already written
   always_ff @(posedge clk) begin

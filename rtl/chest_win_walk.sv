@@ -23,7 +23,8 @@ module chest_win_walk
   output win_segment_t segment,
   output logic         segment_valid,
   output logic         segment_which,
-  output logic         idle
+  output logic         idle,
+  output logic         moving
 );
 
   typedef enum logic [3:0] {
@@ -233,6 +234,16 @@ module chest_win_walk
         which <= 1'b0;
       end
     end
+  end
+
+  // WAIT, HOLD and DONE wait for an input, every other state steps on
+  always_comb begin
+    case (state)
+      WAIT: moving = active && desc_valid;
+      HOLD: moving = take;
+      DONE: moving = pop;
+      default: moving = 1'b1;
+    endcase
   end
 
   assign segment_which = which;

@@ -346,3 +346,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - -
      - 31,607 (synthesized)
      - `bounds <bounds.rst>`_
+   * - gating-rtl
+     - 5a38c0e
+     - synthesis (100,318 cells)
+     - -366 (ideal clocks, before repair)
+     - -375
+     - -
+     - -
+     - -
+     - 31,541
+     - `clock-gating-rtl <clock-gating-rtl.rst>`_
