@@ -105,3 +105,5 @@ The assertions failed at the first clk edge when every register started from a r
      - 72 of 72 pass
 
 The runs from random start states are not part of ``make bench``. The first guard, on a single high edge, passed 24 of 24 runs from seeds 11 and 12 and failed only with seed 7.
+
+The team's simulator, with the block started from random two-state values, gave the same picture. The frozen RTL failed the ``empty`` run from its seed 3, with two first-pass assertions on the second edge, while every estimate and matrix still matched. With the change, ``empty``, ``covblock``, ``idle`` and ``resets`` passed from seeds 1 to 3 (12 of 12). The other runs were not tried there, because in that mode they take longer than the run script's limit of ten minutes a run.
