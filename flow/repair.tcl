@@ -76,6 +76,22 @@ foreach net [lsort -unique [lmap pin $late_pins {get_full_name [get_nets -of_obj
     delay_clock_pins $group $late_clock_delay $late_clock_buffer $late_clock_limit
 }
 
+# late clock for the output data gate
+# est_ready reaches the enable of the output data gate through its 300 ps
+# budget. That gate and its copies hang straight on the root gate's copies and
+# lead their registers by a buffer level, and the large gate cell asks 86 ps of
+# setup, so the enable missed by 7 to 20 ps. Their clock pins get buffers of
+# their own. The output registers behind them then launch later by the same
+# amount, which the est_* output budget has room for.
+set late_gate_pins [get_pins -quiet {u_out.u_data_gate.u_icg/CLK clone_*_u_out_u_data_gate_u_icg/CLK}]
+if {[llength $late_gate_pins] == 0} {
+    error "repair.tcl: no clock pin found for the output data gate"
+}
+foreach net [lsort -unique [lmap pin $late_gate_pins {get_full_name [get_nets -of_objects $pin]}]] {
+    set group [lmap pin $late_gate_pins {expr {[get_full_name [get_nets -of_objects $pin]] eq $net ? $pin : [continue]}}]
+    delay_clock_pins $group $late_clock_delay $late_clock_buffer $late_clock_limit
+}
+
 # setup at the slow corner
 repair_timing -setup -setup_margin $setup_margin
 
