@@ -162,5 +162,13 @@ for {set pair 1} {$pair < $column_pairs} {incr pair} {
 # The state macro's 500-odd pins lie on one 47 um edge, and cells in front of
 # it crowd their access, so a strip there is kept like a channel.
 create_blockage -region $state_box -soft
+
 set x [expr {$center - $fifo_channel / 2}]
 create_blockage -region [list $x [expr {$band_top - $height}] [expr {$x + $fifo_channel}] $band_top] -soft
+
+# Between the south row and the state macro the lane logic is crowded into a
+# band about 23 um high, and global routing overflowed there, south-east of the
+# macro's pin edge. That part of the band is held to a lower cell density.
+set screen_x0 [expr {[lindex $state_box 0] - $state_channel}]
+create_blockage -region [list $screen_x0 [expr {$core_y0 + $column_height + $macro_halo_y}] \
+    [expr {$screen_x0 + $state_screen_width}] [lindex $state_box 1]] -max_density $state_screen_density

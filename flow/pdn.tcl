@@ -32,11 +32,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Each register file draws about 8 mW on 234 um2, thirty times the density of
 # the logic, and the core straps reach it through a handful of V5 cuts at
 # 11.8 ohm each. Dense M5, M6 and M7 straps over the macro alone spread that
-# current over some hundred cuts a level. The grid keeps no halo beside the
+# current over some fifty cuts a level. The grid keeps no halo beside the
 # macro, so that the core M5 straps next to it are kept.
+# M6 is the only horizontal layer over the macro, and the signals that cross
+# the west macro to the channel overflowed it with M6 straps every 2.16 um, so
+# they stand every 4.32 um.
 define_pdn_grid -name fifo -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {0.0 1.0 0.0 1.0}
 add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
-add_pdn_stripe -grid fifo -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid fifo -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid fifo -layer M7 -width 0.544 -spacing 0.192 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid fifo -layers {M4 M5}
 add_pdn_connect -grid fifo -layers {M5 M6}

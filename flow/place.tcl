@@ -19,8 +19,19 @@ global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
 
 # timing-driven placement of the stitched netlist
-global_placement -timing_driven -routability_driven -density $place_density
+# The placer aims its routes below the raw tracks, nearer to what global
+# routing keeps after its layer adjustment.
+global_placement -timing_driven -routability_driven -density $place_density -routability_target_rc_metric $place_routability_target
 estimate_parasitics -placement
+
+# The density screens of the floorplan serve global placement alone. The
+# placement check takes a screen over fixed tap cells for a fault, so they are
+# taken out before the cells are legalized.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # port buffers and electrical repair
 # buffer_ports passes over inputs under case analysis, so scan_en and test_mode
