@@ -148,7 +148,7 @@ $(CTS_OUT)/chest.odb: $(CTS_OUT)/inputs.sha
 	    $(PNR_RUN) $(FLOW_DIR)/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; rm -f $@; exit 1; }
 
 $(REPAIR_OUT)/inputs.sha: $(CTS_OUT)/chest.odb flow_force
-	$(call write_stamp,$(CTS_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/repair.tcl $(LAYOUT_HOOK_FILES),$(PLATFORM_DIR) $(MACRO_LIBS) $(LAYOUT_DONT_USE))
+	$(call write_stamp,$(CTS_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/hold.tcl $(LAYOUT_HOOK_FILES),$(PLATFORM_DIR) $(MACRO_LIBS) $(LAYOUT_DONT_USE))
 
 $(REPAIR_OUT)/chest.odb: $(REPAIR_OUT)/inputs.sha
 	@rm -f $@
@@ -157,7 +157,7 @@ $(REPAIR_OUT)/chest.odb: $(REPAIR_OUT)/inputs.sha
 
 # The congestion picture is drawn from the guides even when overflow stops the stage.
 $(GLOBAL_ROUTE_OUT)/inputs.sha: $(REPAIR_OUT)/chest.odb flow_force
-	$(call write_stamp,$(REPAIR_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/global_route.tcl scripts/congestion_map.py signoff/pending,$(PLATFORM_DIR) $(MACRO_LIBS) $(LAYOUT_DONT_USE))
+	$(call write_stamp,$(REPAIR_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/hold.tcl scripts/congestion_map.py signoff/pending,$(PLATFORM_DIR) $(MACRO_LIBS) $(LAYOUT_DONT_USE))
 
 $(GLOBAL_ROUTE_OUT)/chest.odb: $(GLOBAL_ROUTE_OUT)/inputs.sha
 	@rm -f $@

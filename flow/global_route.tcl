@@ -4,6 +4,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/hold.tcl
 set out $::env(FLOW_STAGE_OUT)
 file mkdir $out
 set_thread_count $::env(THREADS)
@@ -32,6 +33,8 @@ set failed [catch {
 if {!$failed} {
     estimate_parasitics -global_routing
     global_route -start_incremental
+    take_back_late_hold_buffers [expr {$hold_buffer_slow + $hold_setup_reserve}]
+    buffer_hold_branches $route_hold_margin $hold_buffer $hold_buffer_fast $hold_buffer_slow $hold_setup_reserve $hold_branch_most
     repair_timing -hold -hold_margin $route_hold_margin
     detailed_placement
     check_placement -verbose

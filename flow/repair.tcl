@@ -4,6 +4,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/hold.tcl
 set out $::env(FLOW_STAGE_OUT)
 file mkdir $out
 set_thread_count $::env(THREADS)
@@ -94,6 +95,10 @@ estimate_parasitics -placement
 # hold at both corners
 # Hold repair covers the macro inputs too, whose views ask 50 ps of hold at
 # either corner because they are typical views.
+take_back_late_hold_buffers [expr {$hold_buffer_slow + $hold_setup_reserve}]
+estimate_parasitics -placement
+buffer_hold_branches $hold_margin $hold_buffer $hold_buffer_fast $hold_buffer_slow $hold_setup_reserve $hold_branch_most
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

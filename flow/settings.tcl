@@ -73,6 +73,15 @@ set cts_max_skew 30
 set setup_margin 0
 set hold_margin 0
 
+# Hold buffers go first onto branches with setup slack (flow/hold.tcl). A
+# BUFx2 adds about 13 ps at the fast corner and 28 ps at the slow one, and a
+# branch takes at most four of them.
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffer_fast 13
+set hold_buffer_slow 28
+set hold_setup_reserve 10
+set hold_branch_most 4
+
 # The detailed routes took up to 9.5 ps of hold from the fast corner after the
 # last repair on the global routes, so that repair keeps some in hand. The
 # repair behind the tree keeps none: with 5 ps there it doubled the hold
