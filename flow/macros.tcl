@@ -125,6 +125,7 @@ set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
 set x [expr {max($core_x0 + $state_macro_margin, [pins_center cov_] - $width / 2)}]
 place_fixed $inst $x [expr {$band_top - $height}] MY
 set state_box [list [expr {$x + $width}] [expr {$band_top - $height}] [expr {$x + $width + $state_channel}] $band_top]
+set state_west [list $core_x0 [expr {$band_top - $height}] $x $band_top]
 
 # FIFO macros as a facing pair under the estimate pins
 # The rows of the channel between them are short, and their rails reach the
@@ -162,6 +163,12 @@ for {set pair 1} {$pair < $column_pairs} {incr pair} {
 # The state macro's 500-odd pins lie on one 47 um edge, and cells in front of
 # it crowd their access, so a strip there is kept like a channel.
 create_blockage -region $state_box -soft
+
+# Logic in the margin west of the state macro would reach its pins only across
+# the macro on M6, as beside the south row, and global routing overflowed over
+# the macro's pin edge. The margin is kept free of logic like the core beside
+# the row.
+create_blockage -region $state_west -soft
 
 set x [expr {$center - $fifo_channel / 2}]
 create_blockage -region [list $x [expr {$band_top - $height}] [expr {$x + $fifo_channel}] $band_top] -soft
