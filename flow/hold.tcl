@@ -13,9 +13,16 @@ proc buffer_hold_branches {margin buffer fast_delay slow_delay reserve most} {
     set buffered [dict create]
     set ends 0
     foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
-        incr ends
+                      -endpoint_path_count 1 -slack_max [expr {$margin + $fast_delay}] -sort_by_slack] {
         set missing [expr {$margin - [get_property $path slack]}]
+        set end [get_property $path endpoint]
+        if {![get_property $end is_port] && [is_block [get_property $end instance]]} {
+            set missing [expr {$missing + $fast_delay}]
+        }
+        if {$missing <= 0} {
+            continue
+        }
+        incr ends
         set count [expr {min(int(ceil($missing / $fast_delay)), $most)}]
         set cost [expr {$reserve + $slow_delay * $count}]
 
@@ -47,7 +54,8 @@ proc buffer_hold_branches {margin buffer fast_delay slow_delay reserve most} {
 # A macro input needs up to four buffers of hold. Left to the tool they stand
 # at the pin, and the chains of a whole pin field crowd the macro's edge, where
 # global routing overflowed. The buffers of a macro pin therefore stand at its
-# driver, and one wire a pin runs to the macro.
+# driver, and one wire a pin runs to the macro. Each macro pin gets one buffer
+# more than it needs, so that the repair after them has none to add at the pin.
 proc branch_places {pin count} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {![is_block [get_property $pin instance]] || [llength $driver] != 1} {
