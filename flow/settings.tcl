@@ -26,7 +26,7 @@ set pair_gap 0.216
 # middle and north bands
 set north_band 30.0
 set state_macro_margin 10.8
-set state_channel 8.0
+set state_channel 12.0
 set state_screen_width 40.0
 set state_screen_density 60
 set fifo_channel 8.64
@@ -55,7 +55,7 @@ set strap_spacing 0.072
 # taps and placement
 set tap_distance 25
 set place_density 0.70
-set place_routability_target 0.85
+set place_routability_target 0.65
 
 # scan
 set scan_chains 16
