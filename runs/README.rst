@@ -336,3 +336,33 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,579
      - `make-signoff-3 <make-signoff-3.rst>`_
+   * - base-4, fifo-1 flow at four threads
+     - ecf0d18
+     - views; same database after repair and same figures as fifo-1
+     - +0.1
+     - 0
+     - +2.2 (fast)
+     - 51 tracks on 50 gcell edges
+     - 0
+     - 35,579
+     - `overflow-hold <overflow-hold.rst>`_
+   * - hold-1, hold buffers on branches with setup slack, on the placement of base-4
+     - working tree after 4f5114b
+     - views
+     - +9.7 (7 ECO swaps)
+     - 0
+     - +0.8 (fast)
+     - 58 tracks on 55 gcell edges
+     - 0
+     - 35,398
+     - `overflow-hold <overflow-hold.rst>`_
+   * - state-12, FIFO M6 straps, screens, margin and strip at the state macro, hold repair on branches
+     - 285fbab
+     - views, GDS; floorplan and slack checks pass; sign-off slack and electrical
+     - +0.2 (89 ECO swaps)
+     - 0
+     - +1.7 (fast)
+     - 0
+     - 0
+     - 35,737
+     - `overflow-hold <overflow-hold.rst>`_
