@@ -26,7 +26,9 @@ set pair_gap 0.216
 # middle and north bands
 set north_band 30.0
 set state_macro_margin 10.8
-set state_channel 8.0
+set state_channel 12.0
+set state_screen_width 40.0
+set state_screen_density 60
 set fifo_channel 8.64
 
 # macro keep-outs
@@ -53,6 +55,7 @@ set strap_spacing 0.072
 # taps and placement
 set tap_distance 25
 set place_density 0.70
+set place_routability_target 0.65
 
 # scan
 set scan_chains 16
@@ -69,6 +72,15 @@ set cts_max_skew 30
 # timing repair (ps)
 set setup_margin 0
 set hold_margin 0
+
+# Hold buffers go first onto branches with setup slack (flow/hold.tcl). A
+# BUFx2 adds about 13 ps at the fast corner and 28 ps at the slow one, and a
+# branch takes at most four of them.
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffer_fast 13
+set hold_buffer_slow 28
+set hold_setup_reserve 10
+set hold_branch_most 4
 
 # The detailed routes took up to 9.5 ps of hold from the fast corner after the
 # last repair on the global routes, so that repair keeps some in hand. The
