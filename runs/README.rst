@@ -386,3 +386,43 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,737
      - `overflow-hold <overflow-hold.rst>`_
+   * - int-1, gated RTL with the frozen outline, flow of fifo-1
+     - 5c86a20
+     - views
+     - -11.1 (50 ECO swaps)
+     - -0.020
+     - -1.4 (fast)
+     - 41 tracks on 34 gcell edges
+     - 0
+     - 35,428
+     - `gated-layout <gated-layout.rst>`_
+   * - int-2, int-1 with the overflow and hold-repair changes as of 2ec1282
+     - 8e97845
+     - views
+     - -27.1 (53 ECO swaps)
+     - -0.051
+     - -5.4 (slow)
+     - 9 tracks on 9 gcell edges
+     - 0
+     - 35,591
+     - `gated-layout <gated-layout.rst>`_
+   * - int-3, int-1 with a late clock for the output data gate
+     - 5d2371e
+     - views
+     - -22.8 (35 ECO swaps)
+     - -0.027
+     - -1.3 (fast)
+     - 44 tracks on 36 gcell edges
+     - 0
+     - 35,577
+     - `gated-layout <gated-layout.rst>`_
+   * - int-4, int-3 with the overflow and hold-repair changes as of ca454fb
+     - 60702ba
+     - views
+     - -13.2 (37 ECO swaps)
+     - -0.013
+     - +2.3 (fast)
+     - 2 tracks on 2 gcell edges
+     - 0
+     - 35,368
+     - `gated-layout <gated-layout.rst>`_

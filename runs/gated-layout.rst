@@ -1,0 +1,81 @@
+Layout of the gated RTL
+=======================
+
+The clock-gating change (runs/clock-gating-rtl.rst) and the in-range array reads (runs/bounds.rst) give a new netlist: 99,466 cells and 31,505 um2 at synthesis, against 101,527 cells and 31,711 um2 for the frozen RTL. Four layout runs took it through the whole flow at ``THREADS=8``, each to the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow
+     - overflow at global route
+     - setup slow / typical / fast (ps)
+     - hold slow / typical / fast (ps)
+     - ECO swaps
+     - area (um2)
+   * - int-1
+     - the flow of fifo-1 with the frozen outline (``ecf0d18``)
+     - 41 tracks on 34 edges
+     - -11.1 / +97.6 / +158.1
+     - +3.4 / +6.7 / -1.4
+     - 50
+     - 35,428
+   * - int-2
+     - int-1 with the floorplan and hold-repair changes of runs/overflow-hold.rst as of ``2ec1282``
+     - 9 tracks on 9 edges
+     - -27.1 / +92.3 / +150.8
+     - -5.4 / +4.8 / +1.9
+     - 53
+     - 35,591
+   * - int-3
+     - int-1 with a late clock for the output data gate (``5d2371e``)
+     - 44 tracks on 36 edges
+     - -22.8 / +114.5 / +168.2
+     - +5.0 / +7.2 / -1.3
+     - 35
+     - 35,577
+   * - int-4
+     - int-3 with the changes of runs/overflow-hold.rst as of ``ca454fb`` (``60702ba``)
+     - 2 tracks on 2 edges
+     - -13.2 / +116.5 / +167.6
+     - +8.9 / +8.2 / +2.3
+     - 37
+     - 35,368
+
+Every run ended with 0 router violations and 0 unrouted nets. Slack is the flow's timing of the extracted layout, one corner a session.
+
+Output data gate
+----------------
+
+In int-1 the second worst path after the ECO ran from ``est_ready`` to the enable of the output data gate::
+
+   Startpoint: est_ready (input port clocked by clk)
+   Endpoint: u_out.u_data_gate.u_icg (rising clock gating-check end-point clocked by clk)
+    508.0  508.0   clock network delay (propagated)
+    300.0  808.0 v input external delay
+     21.0  948.3 ^ clkgate_enable14773/Y (BUFx12f_ASAP7_75t_SL)
+    373.6 1051.5   clock network delay (propagated)
+    -85.8  945.7   library setup time
+            -7.3   slack (VIOLATED)
+
+The gate now hangs directly on the copies of the output stage's root gate, so its clock pin sees 373.6 ps while the budget counts from the mean arrival of 508 ps, and the large gate cell asks 86 ps of setup. In int-3 the repair stage gives the clock pins of this gate and its copies a buffer of their own, as it already does for the two SNR result registers of the set selection (47 to 68 ps later), and the path left the list.
+
+First-pass products
+-------------------
+
+The path that stays is the first pass's adder rows, from an operand register ``u_acorr.reduced_q`` to a product register ``u_acorr.u_sum.product``::
+
+   Startpoint: u_acorr.reduced_q[979]$_DFF_P_
+   Endpoint: u_acorr.u_sum.product[122]$_DFF_P_
+     33.6  459.5 ^ clone_4_u_acorr_u_product_gate_u_icg/GCLK (ICGx6p67DC_ASAP7_75t_SL)
+     60.0  519.5 ^ clkbuf_leaf_39__024651_/Y (BUFx8_ASAP7_75t_R)
+     52.5 1104.9 v hold30212/Y (BUFx4_ASAP7_75t_R)
+     30.3 1135.2 v hold35476/Y (BUFx2_ASAP7_75t_R)
+     34.1 1118.4 ^ clone_1_u_acorr_u_sum_u_row_gate_u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+            -13.2   slack (VIOLATED)
+
+The gating change put the operand registers behind the new product gate and the product registers behind the new row gate. The tree builder gives each product-gate copy a level of leaf buffers (about 60 ps at the slow corner), while each row-gate copy drives its 17 to 24 product registers directly, so the capture clock leads the launch clock by about 80 ps at the slow corner. At the fast corner the two branches come out the other way round, and with the full adders' negative arcs (down to -20 ps a stage) the same endpoint needs two hold buffers at its input, which cost 83 ps of setup. The paths out of the product registers into the accumulators have 34.8 ps to spare, so a late clock on the row gates of the size that one buffer gives (45 to 68 ps) would move the miss there. The hold repair on branches of runs/overflow-hold.rst took the miss from -22.8 to -13.2 ps, and the ECO has no cell left to swap on the path.
+
+The miss stays open as ``flow_setup_slack`` in signoff/pending. Two tracks of global-route overflow stay under ``flow_global_overflow``: the floorplan changes that took the frozen netlist to none leave one track among hold-branch buffers of the first pass and one west of the state macro on the gated netlist.
+
+What was not run: the sign-off command's slack and electrical checks, DRC, LVS and the rest of ``make signoff`` on any of these layouts.
