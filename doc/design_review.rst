@@ -299,3 +299,33 @@ Six mutants of the sign-off draw survived the benches. Each was applied by hand 
      - ``chest_seq_pairs.sv:248``: ``count_valid`` stuck at 1 in the order update of contexts 10 and 11
      - Outside reset the count stage holds row 11 only while that row is valid, because the pick is 0 when no row is pending. In reset the row number can be stale, but reset marks every row pending, so the pair is computed again before any context can be configured.
 
+
+Closure after the first full pass
+---------------------------------
+
+These items came from the complete sign-off run of the frozen layout and the power runs. Each names the run that showed it and the run that decides it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - At one carrier the standard-cell power was 54.1% of full load against 40%, because every root gate stayed open for the whole symbol.
+     - serious
+     - The clock gating change above, with its own review (G1 to G7).
+     - runs/power-scenarios.rst before, runs/gated-layout.rst after
+   * - Global routing left 51 tracks of overflow on 50 gcell edges over the west FIFO macro and south-east of the state macro, which the detailed router cleared.
+     - minor
+     - The FIFO macros' own grid keeps M6 straps at a wider pitch, a density screen and a free margin keep logic off the state macro's pin side, and placement aims its routability below the raw tracks (runs/overflow-hold.rst). The frozen netlist then routes globally with none. The gated netlist still leaves two tracks on two edges, which stays open.
+     - runs/overflow-hold.rst, runs/gated-layout.rst (int-4)
+   * - Setup closed at +0.1 ps only after SLVT swaps, and hold buffers for the first pass's adder rows landed on setup-critical stems (28 to 41 ps each at the slow corner).
+     - serious
+     - Hold repair puts its buffers on branches that have setup slack and takes back buffers on late stems (runs/overflow-hold.rst). On the gated netlist the remaining miss (-13.2 ps) comes from the row gate's copies, which clock the product registers about 80 ps ahead of the operand registers at the slow corner. Not yet fixed.
+     - runs/gated-layout.rst (int-4); ``flow_setup_slack`` in signoff/pending
+   * - With the root gate of the output stage closing between REs, the enable of the output data gate, which ``est_ready`` reaches through its 300 ps budget, missed the gate's setup by 7.3 ps.
+     - serious
+     - The clock pins of that gate and its copies get a buffer of their own after the tree, as the SNR result registers already do.
+     - runs/gated-layout.rst (int-3, int-4)
