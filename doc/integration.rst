@@ -19,15 +19,77 @@ Clocks and resets
      - 5 ns (functional), 10 ns (scan shift)
      - asynchronous to ``clk``; only the APB slave and the pclk side of the crossings use it
    * - ``rst_n``, ``presetn``
-     - asynchronous, at least 20 ns
-     - each is synchronized in both domains inside the block; either may be asserted alone
+     - asynchronous, at least 20 ns (four ``pclk`` periods)
+     - each is synchronized in both domains inside the block; either may be asserted alone, and the minimum covers the synchronizers of both domains and the abort of a handshake in flight (CHEST interface, Resets)
 
-The stream interfaces are timed against ``clk`` with budgets counted from the mean clock arrival at the block's port registers: 270 ps for ``re_*`` and 300 ps for ``est_*`` and ``cov_*`` in both directions, 2.25 ns for ``apb_*`` against ``pclk``. Every input expects a driver no weaker than BUFx2_ASAP7_75t_R and every output drives up to 5 fF.
+Port timing
+-----------
+
+Every budget counts from the mean arrival of the block's clock at its port registers, as sign-off times it, and holds in both directions: the input delay of an interface's inputs and the output delay of its outputs. The chip must therefore deliver each input no later than the budget after the clock edge at the block's pin registers, and may take each output from the block that much after its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget
+     - hold
+   * - ``re_*``
+     - ``clk``
+     - 270 ps
+     - input delay 0, output delay 0
+   * - ``est_*``, ``cov_*``
+     - ``clk``
+     - 300 ps
+     - input delay 0, output delay 0
+   * - ``apb_*``
+     - ``pclk``
+     - 2.25 ns
+     - input delay 0, output delay 0
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - shift mode only, 10 ns
+     - one period, counted without clock latency
+     - not timed
+   * - ``rst_n``, ``presetn``
+     - asynchronous
+     - 677.9 ps from the port to the first synchronizer stages, without clock latency
+     - not timed
+
+Inputs are timed with a BUFx2_ASAP7_75t_R driver and 5 fF of load on every port, outputs with 5 fF. The ready and valid inputs (``est_ready``, ``cov_ready``, ``re_valid``) reach clock-gate enables inside the block and are its tightest inputs.
 
 Pins and placement
 ------------------
 
 The stream pins lie on the north edge in the order that the neighbouring block sets (``cov_*``, ``est_*``, ``re_*`` from west to east), and APB, test, clocks and resets on the west edge. The pin-order file of the hand-off lists every pin with its edge and position. No macro lies on the north edge. The block uses M1 to M7 for signals, and its power mesh ends on M8 and M9, which the chip's grid reaches from the bumps above the block.
+
+Macros and their enables
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - role
+     - enabled
+   * - ``fakeram_256x128``
+     - 8
+     - pilot buffer, two halves of four
+     - one write a pilot, reads while a symbol is filtered
+   * - ``fakeram_256x64``
+     - 4
+     - coefficient table, two a lane
+     - one read a work item of the lane, writes over APB only while the datapath is idle
+   * - ``fakeram7_64x256``
+     - 1
+     - covariance state of 12 contexts
+     - read at a CORESET symbol's start and written at its end
+   * - ``fakeregfile_64x64``
+     - 2
+     - output FIFO
+     - push and pop only
+
+Every macro sits behind a wrapper with its own clock enable and a registered read port. Write and clock enables are held off while ``scan_en`` is high. The kit has a typical timing view only for the macros, so every figure that rests on it is an estimate, and the constraints carry a 10% derate on the macros. The two models that the kit lacks (``fakeram7_64x256`` and ``fakeregfile_64x64``) are the project's own, in ``macros/``, with the LEF's pins. The GDS holds empty cells for all macros, and the chip merges the memories' own layout.
 
 Test
 ----
