@@ -161,7 +161,10 @@ for {set pair 1} {$pair < $column_pairs} {incr pair} {
 }
 
 # The state macro's 500-odd pins lie on one 47 um edge, and cells in front of
-# it crowd their access, so a strip there is kept like a channel.
+# it crowd their access, so a strip there is kept like a channel. The pins take
+# every M4 track of the edge, and with a strip of 8 um the wires along it
+# turned onto the macro for vertical tracks and overflowed its M6, so the strip
+# is 12 um wide.
 create_blockage -region $state_box -soft
 
 # Logic in the margin west of the state macro would reach its pins only across

@@ -14,7 +14,7 @@ The global route of base ends with overflow in two places (``congestion.txt`` of
 
 Over the west FIFO macro M6 is the only horizontal layer, because the macro blocks M1 to M4. The FIFO grid put a pair of 0.288 um M6 straps every 2.16 um there, which took about a third of those tracks, and some gcells kept 2 of their 6. About 250 nets cross that macro: its own inputs from the logic to its west, since its pins face the channel, and read registers of the east macro that the placer put west of the pair. With the M6 straps every 4.32 um the crossing gcells keep their 6 tracks. The number of V5 and V6 cuts over the macro halves with them.
 
-South-east of the state macro the lane 0 logic lies in a band about 23 um high between the south row and the macro. Its cells were no denser than elsewhere (72% to 76%), but its wires leave the band sideways. A density screen of 60% over 40 um of the band, from 8 um west of the macro's pin edge, cleared it. The placement check takes a screen over fixed tap cells for a fault, so ``flow/place.tcl`` removes the screens once global placement is done.
+South-east of the state macro the lane 0 logic lies in a band about 23 um high between the south row and the macro. Its cells were no denser than elsewhere (72% to 76%), but its wires leave the band sideways. A density screen of 60% over 40 um of the band, starting one strip width west of the macro's pin edge, cleared it. The placement check takes a screen over fixed tap cells for a fault, so ``flow/place.tcl`` removes the screens once global placement is done.
 
 That left single tracks at the state macro's pin edge, mostly in the column of gcells just inside the macro. Its 523 pins take every M4 track of its east edge, so the wires that run along the edge look for vertical tracks over the macro and cross back on M6. Three causes fed them:
 
@@ -168,12 +168,16 @@ Runs
      - state-12 with routability at 85%
      - 2 on 2
      - south-east band and FIFO pin edge
+   * - move-1
+     - state-12 with the FIFO pair 1 um west, a probe only
+     - 1 on 1
+     - state macro edge; routed past the stop: -23.9 ps before the ECO, 45 swaps, setup +1.6 ps, hold +1.4 ps
 
 What failed or went unchecked
 -----------------------------
 
 - The set-selection paths of state-12 still lean on the ECO (89 swaps), through skew between the ``u_acorr`` root gate and the copies of ``u_select.u_pair_gate``. Balancing those copies, or a late clock on their registers like that of ``snr_hit`` and ``use_max``, was not tried.
-- The overflow fixes were judged on single runs. A strip of 12 um with routability at 85% still left two tracks, so the margin is thin.
+- The overflow fixes were judged on single runs. A strip of 12 um with routability at 85% still left two tracks, and moving the FIFO pair by 1 um left one at the state macro's edge, so the margin is thin. The same move kept setup and hold met after the ECO (45 swaps), so it no longer flips the timing result, but the swap count still swings between 45 and 89 with placement.
 - The hold margin at the fast corner is small in every run (+0.8 to +2.2 ps), at the adder-row end ``product[122]``.
 - The FIFO grid now has half its M6 straps, and the sign-off IR check was not run on it.
 - ``make equiv`` stopped before the proof on the state-12 netlist: the merge of the gate copies found the enable of copy 4 of ``u_trk.u_output.u_beat_gate`` built by setup repair as an AND2 and an OR2, and that of the other copies as one AO21 of the same three nets. The two are equal, but the script compares structure, so the group was not merged and the checker did not run.
