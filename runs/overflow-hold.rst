@@ -110,6 +110,35 @@ Its placement differs from that of base, and with it the paths that limit setup.
 
 The flow's figures by mode come from the final database and the views' parasitics, one corner at a time. The extra buffer on each of the 509 macro pins that got branch buffers accounts for 509 of them.
 
+The sign-off command's slack and electrical checks passed on the state-12 layout (``signoff run signoff/chest.toml --only slack,electrical -j 4``, 20 min), and its equiv check passed on the routed netlist with the gate copies::
+
+   PASS  electrical   13 of 13 items passed, 1168 s
+   PASS  slack        33 of 33 items passed, 1172 s
+   figures: period_ns=0.6779 setup_slack_ns=0.005083 hold_slack_ns=0.001698
+   PASS  equiv        6 of 6 items passed, 113 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off slack
+     - slow
+     - typical
+     - fast
+   * - setup, func (ps)
+     - +5.1
+     - +112.3
+     - +166.5
+   * - setup, shift (ns)
+     - +8.81
+     - +9.20
+     - +9.43
+   * - hold, func and shift (ps)
+     - +8.1
+     - +4.9
+     - +1.7
+
+Against fifo-1 (setup +4.4 ps, hold +16.1, +10.4 and +5.3 ps) setup gained little and hold lost margin at every corner.
+
 Runs
 ----
 
