@@ -12,7 +12,7 @@ The global route of base ends with overflow in two places (``congestion.txt`` of
    over 2 at (69.54, 101.46) - (70.11, 102.03)
    over 1 at (47.31, 96.33) - (47.88, 96.90)
 
-Over the west FIFO macro M6 is the only horizontal layer, because the macro blocks M1 to M4. The FIFO grid put a pair of 0.288 um M6 straps every 2.16 um there, which took about a third of those tracks, and some gcells kept 2 of their 6. About 250 nets cross that macro: its own inputs from the logic to its west, since its pins face the channel, and read registers of the east macro that the placer put west of the pair. With the M6 straps every 4.32 um the crossing gcells keep their 6 tracks. The number of V5 and V6 cuts over the macro halves with them.
+Over the west FIFO macro M6 is the only horizontal layer, because the macro blocks M1 to M4. The FIFO grid put a pair of 0.288 um M6 straps every 2.16 um there, which took about a third of those tracks, and some gcells kept 2 of their 6. About 250 nets cross that macro: its own inputs from the logic to its west, since its pins face the channel, and read registers of the east macro that the placer put west of the pair. With the M6 straps every 4.32 um most crossing gcells keep all 6 tracks. The number of V5 and V6 cuts over the macro halves with them.
 
 South-east of the state macro the lane 0 logic lies in a band about 23 um high between the south row and the macro. Its cells were no denser than elsewhere (72% to 76%), but its wires leave the band sideways. A density screen of 60% over 40 um of the band, starting one strip width west of the macro's pin edge, cleared it. The placement check takes a screen over fixed tap cells for a fault, so ``flow/place.tcl`` removes the screens once global placement is done.
 
@@ -20,9 +20,9 @@ That left single tracks at the state macro's pin edge, mostly in the column of g
 
 - The placer had put over 300 of ``u_trk.u_state``'s cells in the 11 um margin west of the macro, and their nets crossed the whole macro on M6 to its pins, as beside the south row before its side strips were blocked. The margin is now a soft blockage.
 - The hold buffers of the macro inputs, which need 50 ps of hold at either corner, stood in front of the pins. A macro pin's branch buffers now stand at its driver, with one buffer more than it needs, so that the repair after them adds none at the pin.
-- The strip in front of the pins was 8 um wide. At 12 um the runs routed without overflow, at 8 um each left one or two tracks.
+- The strip in front of the pins was 8 um wide, and every run with it left one or two tracks there. With 12 um the final run left none, but the probe with the FIFO pair moved by 1 um left one.
 
-The placer also aims its routability at 65% of the raw tracks instead of the full count, because global routing keeps only 75% of them after its layer adjustment. Runs at 85% and 75% left one to four tracks each.
+The placer also aims its routability at 65% of the raw tracks instead of the full count, because global routing keeps only 75% of them after its layer adjustment. Runs at 85% and 75% left one to five tracks each.
 
 Hold buffers on late paths
 --------------------------
