@@ -358,7 +358,7 @@ One row a run that decided something. Figures come from the run's own reports; a
      - `overflow-hold <overflow-hold.rst>`_
    * - state-12, FIFO M6 straps, screens, margin and strip at the state macro, hold repair on branches
      - 285fbab
-     - views, GDS; floorplan and slack checks pass; sign-off slack, electrical and equiv pass
+     - views, GDS; floorplan and slack checks pass; sign-off slack, electrical, equiv, grid and ir pass (drop 1.74%)
      - +0.2 flow (89 ECO swaps), +5.1 sign-off
      - 0
      - +1.7 flow, +1.7 sign-off (fast)

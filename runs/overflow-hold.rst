@@ -139,6 +139,12 @@ The sign-off command's slack and electrical checks passed on the state-12 layout
 
 Against fifo-1 (setup +4.4 ps, hold +16.1, +10.4 and +5.3 ps) setup gained little and hold lost margin at every corner.
 
+With half the M6 straps over the FIFO macros, the sign-off grid and ir checks passed as well (``--only grid,ir``, 38 min). The worst VDD point now lies beside the west FIFO macro, and the macro itself drops 9.4 mV, against 8.1 mV with the old grid::
+
+   PASS  grid         7 of 7 items passed, 201 s
+   PASS  ir           2 of 2 items passed, 2074 s
+   VDD: worst 12.2 mV (1.74%) at _133592_ (95.985, 136.35); VSS: 11.4 mV (1.63%)
+
 Runs
 ----
 
@@ -208,5 +214,4 @@ What failed or went unchecked
 - The set-selection paths of state-12 still lean on the ECO (89 swaps), through skew between the ``u_acorr`` root gate and the copies of ``u_select.u_pair_gate``. Balancing those copies, or a late clock on their registers like that of ``snr_hit`` and ``use_max``, was not tried.
 - The overflow fixes were judged on single runs. A strip of 12 um with routability at 85% still left two tracks, and moving the FIFO pair by 1 um left one at the state macro's edge, so the margin is thin. The same move kept setup and hold met after the ECO (45 swaps), so it no longer flips the timing result, but the swap count still swings between 45 and 89 with placement.
 - The hold margin at the fast corner is small in every run (+0.8 to +2.2 ps), at the adder-row end ``product[122]``.
-- The FIFO grid now has half its M6 straps, and the sign-off IR check was not run on it.
 - ``make equiv`` stopped before the proof on the state-12 netlist: the merge of the gate copies found the enable of copy 4 of ``u_trk.u_output.u_beat_gate`` built by setup repair as an AND2 and an OR2, and that of the other copies as one AO21 of the same three nets. The two are equal, but the script compares structure, so the group was not merged and the checker did not run.
