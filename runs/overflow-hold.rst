@@ -12,17 +12,17 @@ The global route of base ends with overflow in two places (``congestion.txt`` of
    over 2 at (69.54, 101.46) - (70.11, 102.03)
    over 1 at (47.31, 96.33) - (47.88, 96.90)
 
-Over the west FIFO macro M6 is the only horizontal layer, because the macro blocks M1 to M4. The FIFO grid put a pair of 0.288 um M6 straps every 2.16 um there, which took about a third of those tracks, and some gcells kept 2 of their 6. About 250 nets cross that macro: its own inputs from the logic to its west, since its pins face the channel, and read registers of the east macro that the placer put west of the pair. With the M6 straps every 4.32 um the crossing gcells keep their 6 tracks. The number of V5 and V6 cuts over the macro halves with them.
+Over the west FIFO macro M6 is the only horizontal layer, because the macro blocks M1 to M4. The FIFO grid put a pair of 0.288 um M6 straps every 2.16 um there, which took about a third of those tracks, and some gcells kept 2 of their 6. About 250 nets cross that macro: its own inputs from the logic to its west, since its pins face the channel, and read registers of the east macro that the placer put west of the pair. With the M6 straps every 4.32 um most crossing gcells keep all 6 tracks. The number of V5 and V6 cuts over the macro halves with them.
 
-South-east of the state macro the lane 0 logic lies in a band about 23 um high between the south row and the macro. Its cells were no denser than elsewhere (72% to 76%), but its wires leave the band sideways. A density screen of 60% over 40 um of the band, from 8 um west of the macro's pin edge, cleared it. The placement check takes a screen over fixed tap cells for a fault, so ``flow/place.tcl`` removes the screens once global placement is done.
+South-east of the state macro the lane 0 logic lies in a band about 23 um high between the south row and the macro. Its cells were no denser than elsewhere (72% to 76%), but its wires leave the band sideways. A density screen of 60% over 40 um of the band, starting one strip width west of the macro's pin edge, cleared it. The placement check takes a screen over fixed tap cells for a fault, so ``flow/place.tcl`` removes the screens once global placement is done.
 
 That left single tracks at the state macro's pin edge, mostly in the column of gcells just inside the macro. Its 523 pins take every M4 track of its east edge, so the wires that run along the edge look for vertical tracks over the macro and cross back on M6. Three causes fed them:
 
 - The placer had put over 300 of ``u_trk.u_state``'s cells in the 11 um margin west of the macro, and their nets crossed the whole macro on M6 to its pins, as beside the south row before its side strips were blocked. The margin is now a soft blockage.
 - The hold buffers of the macro inputs, which need 50 ps of hold at either corner, stood in front of the pins. A macro pin's branch buffers now stand at its driver, with one buffer more than it needs, so that the repair after them adds none at the pin.
-- The strip in front of the pins was 8 um wide. At 12 um the runs routed without overflow, at 8 um each left one or two tracks.
+- The strip in front of the pins was 8 um wide, and every run with it left one or two tracks there. With 12 um the final run left none, but the probe with the FIFO pair moved by 1 um left one.
 
-The placer also aims its routability at 65% of the raw tracks instead of the full count, because global routing keeps only 75% of them after its layer adjustment. Runs at 85% and 75% left one to four tracks each.
+The placer also aims its routability at 65% of the raw tracks instead of the full count, because global routing keeps only 75% of them after its layer adjustment. Runs at 85% and 75% left one to five tracks each.
 
 Hold buffers on late paths
 --------------------------
@@ -110,6 +110,41 @@ Its placement differs from that of base, and with it the paths that limit setup.
 
 The flow's figures by mode come from the final database and the views' parasitics, one corner at a time. The extra buffer on each of the 509 macro pins that got branch buffers accounts for 509 of them.
 
+The sign-off command's slack and electrical checks passed on the state-12 layout (``signoff run signoff/chest.toml --only slack,electrical -j 4``, 20 min), and its equiv check passed on the routed netlist with the gate copies::
+
+   PASS  electrical   13 of 13 items passed, 1168 s
+   PASS  slack        33 of 33 items passed, 1172 s
+   figures: period_ns=0.6779 setup_slack_ns=0.005083 hold_slack_ns=0.001698
+   PASS  equiv        6 of 6 items passed, 113 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off slack
+     - slow
+     - typical
+     - fast
+   * - setup, func (ps)
+     - +5.1
+     - +112.3
+     - +166.5
+   * - setup, shift (ns)
+     - +8.81
+     - +9.20
+     - +9.43
+   * - hold, func and shift (ps)
+     - +8.1
+     - +4.9
+     - +1.7
+
+Against fifo-1 (setup +4.4 ps, hold +16.1, +10.4 and +5.3 ps) setup gained little and hold lost margin at every corner.
+
+With half the M6 straps over the FIFO macros, the sign-off grid and ir checks passed as well (``--only grid,ir``, 38 min). The worst VDD point now lies beside the west FIFO macro, and the macro itself drops 9.4 mV, against 8.1 mV with the old grid::
+
+   PASS  grid         7 of 7 items passed, 201 s
+   PASS  ir           2 of 2 items passed, 2074 s
+   VDD: worst 12.2 mV (1.74%) at _133592_ (95.985, 136.35); VSS: 11.4 mV (1.63%)
+
 Runs
 ----
 
@@ -168,12 +203,15 @@ Runs
      - state-12 with routability at 85%
      - 2 on 2
      - south-east band and FIFO pin edge
+   * - move-1
+     - state-12 with the FIFO pair 1 um west, a probe only
+     - 1 on 1
+     - state macro edge; routed past the stop: -23.9 ps before the ECO, 45 swaps, setup +1.6 ps, hold +1.4 ps
 
 What failed or went unchecked
 -----------------------------
 
 - The set-selection paths of state-12 still lean on the ECO (89 swaps), through skew between the ``u_acorr`` root gate and the copies of ``u_select.u_pair_gate``. Balancing those copies, or a late clock on their registers like that of ``snr_hit`` and ``use_max``, was not tried.
-- The overflow fixes were judged on single runs. A strip of 12 um with routability at 85% still left two tracks, so the margin is thin.
+- The overflow fixes were judged on single runs. A strip of 12 um with routability at 85% still left two tracks, and moving the FIFO pair by 1 um left one at the state macro's edge, so the margin is thin. The same move kept setup and hold met after the ECO (45 swaps), so it no longer flips the timing result, but the swap count still swings between 45 and 89 with placement.
 - The hold margin at the fast corner is small in every run (+0.8 to +2.2 ps), at the adder-row end ``product[122]``.
-- The FIFO grid now has half its M6 straps, and the sign-off IR check was not run on it.
 - ``make equiv`` stopped before the proof on the state-12 netlist: the merge of the gate copies found the enable of copy 4 of ``u_trk.u_output.u_beat_gate`` built by setup repair as an AND2 and an OR2, and that of the other copies as one AO21 of the same three nets. The two are equal, but the script compares structure, so the group was not merged and the checker did not run.
