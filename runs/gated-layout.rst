@@ -78,4 +78,69 @@ The gating change put the operand registers behind the new product gate and the 
 
 The miss stays open as ``flow_setup_slack`` in signoff/pending. Two tracks of global-route overflow stay under ``flow_global_overflow``: the floorplan changes that took the frozen netlist to none leave one track among hold-branch buffers of the first pass and one west of the state macro on the gated netlist.
 
+Power on the routed netlist
+---------------------------
+
+The power script (``make power THREADS=4``) ran whole on the int-1 layout, with the gated RTL and the flow of fifo-1, in 1 h 31 min, and ended with ``PASS  power ratios`` and ``PASS  IR drop``::
+
+   workload     total   110.610 mW  macros    69.402 mW  standard cells    41.209 mW
+   one_carrier  total    80.695 mW  macros    69.394 mW  standard cells    11.301 mW
+   idle         total    74.531 mW  macros    69.392 mW  standard cells     5.140 mW
+   idle / full load         0.1247 (limit 0.15)
+   one carrier / full load  0.2742 (limit 0.40)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fifo-1, frozen RTL (mW)
+     - int-1, gated RTL (mW)
+     - clock tree / registers / logic, int-1
+     - ratio, int-1
+     - bound
+   * - full load
+     - 43.11
+     - 41.21
+     - 9.73 / 15.25 / 16.24
+     - 1
+     - reference
+   * - one carrier
+     - 23.34
+     - 11.30
+     - 4.62 / 3.74 / 2.95
+     - 0.274
+     - 0.40, met
+   * - idle
+     - 5.22
+     - 5.14
+     - 3.49 / 1.21 / 0.45
+     - 0.125
+     - 0.15, met
+
+Full-load power fell by 1.9 mW, so the ratio is not met by raising it. At one carrier the clock tree fell from 9.72 to 4.62 mW and the registers from 10.57 to 3.74 mW. Of the 11.30 mW, the sequencer, which has no root gate, draws 2.20 mW (2.19 in idle), the clock tree 4.62 mW against 3.49 in idle, and each lane 2.0 mW. The estimate of the specification (about 12.1 mW, 28%) came within 7%. The macros draw 69.4 mW in their Liberty views in every run and are left out of the ratios.
+
+Static drop at 1.25 times each run's power, against 3%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VSS
+     - worst node (VSS)
+   * - full load
+     - 1.43%
+     - 1.57%
+     - ``clkbuf_leaf_133_clk`` at (54.59, 85.86) um
+   * - one carrier
+     - 1.34%
+     - 1.42%
+     - ``clkbuf_leaf_133_clk``
+   * - idle
+     - 1.33%
+     - 1.39%
+     - ``clkbuf_leaf_133_clk``
+
+The drop maps of int-1 are doc/images/drop_map_int1_RUN_RAIL.png. The power run was not repeated on int-4, whose flow differs from int-1's in the floorplan screens, the FIFO grid and the hold repair but not in the RTL.
+
 What was not run: the sign-off command's slack and electrical checks, DRC, LVS and the rest of ``make signoff`` on any of these layouts.
