@@ -16,7 +16,7 @@ source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
 
 # tree
-# The macro clock pins stay on the nets of their units' gated clocks, so the
+# The macro clock pins sit on the free clock behind their wrappers, so the
 # builder hangs them on the register tree and balances them with the flops.
 set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter]
