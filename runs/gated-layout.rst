@@ -78,6 +78,38 @@ The gating change put the operand registers behind the new product gate and the 
 
 The miss stays open as ``flow_setup_slack`` in signoff/pending. Two tracks of global-route overflow stay under ``flow_global_overflow``: the floorplan changes that took the frozen netlist to none leave one track among hold-branch buffers of the first pass and one west of the state macro on the gated netlist.
 
+Sign-off checks on int-4
+------------------------
+
+The sign-off command's slack, electrical, ir, grid, placement and routing checks ran on the int-4 layout (``signoff run ... --only slack,electrical,ir,grid,placement,routing -j 4``) and all passed::
+
+   slack setup/func/SS pass 0.009492 ns (at least 0), u_acorr.u_select.low_digits[30]$_DFF_P_/QN to u_acorr.u_select.use_max$_DFF_P_/D
+   slack hold/func/FF pass 0.002051 ns (at least 0), u_fe.u_queue.g_entry[2].stored_data[101]$_DFF_P_/QN to u_acorr.u_sum.g_kind[2].g_slot[2].g_component[0].value[37]$_DFF_P_/SI
+   ir drop/VDD pass 1.3046 % (at most 2.4), 9.13 mV at u_out.u_fifo_high.u_ram (101.756, 142.224)
+   ir drop/VSS pass 1.47 % (at most 2.4), 10.3 mV at clkbuf_leaf_5__024513_ (96.012, 148.5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off slack, int-4
+     - slow
+     - typical
+     - fast
+   * - setup, func
+     - +9.5 ps
+     - +118.2 ps
+     - +168.9 ps
+   * - setup, shift
+     - +8.79 ns
+     - +9.19 ns
+     - +9.41 ns
+   * - hold, func and shift
+     - +7.6 ps
+     - +7.9 ps
+     - +2.1 ps
+
+Sign-off reads the path into ``u_acorr.u_sum.product[122]`` with its own extraction and finds it met, while the flow's timing of the same layout, with the router's extraction, misses it by 13.2 ps. The flow's figure is the one that the project's slack check holds, so ``flow_setup_slack`` stays open until the flow's own timing closes too. Slew and capacitance are met at every corner in both modes.
+
 Power on the routed netlist
 ---------------------------
 
