@@ -426,3 +426,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,368
      - `gated-layout <gated-layout.rst>`_
+   * - power int-1, the power script on the int-1 layout
+     - 5601d42
+     - power ratios and three-scenario drop met (one carrier 0.274, idle 0.125, drop at most 1.57%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `gated-layout <gated-layout.rst>`_

@@ -216,3 +216,8 @@ Both worst clock buffers sit at the north ends of channels in the south macro ro
 .. image:: ../doc/images/drop_map_workload_VSS.png
 
 The check that the unit sums match ``report_power`` was seen to fail when given another run's groups, and the hand-off check was seen to fail on a copy of these results with one drop map and one unit's figures taken out (``FAIL  hand-off report lacks drop map idle.VSS.png`` and ``... lacks figures of u_fe in workload``). Not checked: the whole script from the netlist bench on has not been run since these changes (only the power, IR and report steps, on saved activity), and the attribution of shared clock buffers and multi-unit logic is a split by counts, not a measurement.
+
+After the gating change
+-----------------------
+
+The same script on the layout of the gated RTL (run int-1, runs/gated-layout.rst) met both ratios: one carrier 27.4% and idle 12.5% of a full load of 41.21 mW.
