@@ -436,3 +436,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - -
      - -
      - `gated-layout <gated-layout.rst>`_
+   * - int-5, int-4 with one clock buffer on each row gate of the first pass
+     - working tree after d766d5a
+     - global route, stopped
+     - -19.9
+     - -0.188
+     - -66.4 (fast)
+     - 4 tracks on 4 gcell edges
+     - -
+     - -
+     - `gated-layout <gated-layout.rst>`_

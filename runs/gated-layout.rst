@@ -78,6 +78,17 @@ The gating change put the operand registers behind the new product gate and the 
 
 The miss stays open as ``flow_setup_slack`` in signoff/pending. Two tracks of global-route overflow stay under ``flow_global_overflow``: the floorplan changes that took the frozen netlist to none leave one track among hold-branch buffers of the first pass and one west of the state macro on the gated netlist.
 
+A late clock for the product registers
+--------------------------------------
+
+Run int-5 tried useful skew on the cause: the clock pins of the row gate and its copies got one BUFx2 each after the tree, meant to move the product registers by about half of the 35 ps that their paths into the accumulators had to spare. One buffer on those nets already gives 49 to 61 ps at the slow corner, and at the fast corner the product branch was the later one already, so hold into the products got worse than setup got better::
+
+   repair:        setup -13.1 ps, hold -65.1 ps   (int-4: +2.4 ps, -4.5 ps)
+   global route:  setup -19.9 ps, hold -66.4 ps   (int-4: -19.2 ps, +5.0 ps)
+   -39.4 fast u_acorr.reduced_q[699]$_DFF_P_ -> u_acorr.u_sum.product[122]$_DFF_P_
+
+The hold repair could not mend these, because every pin on the short paths also starts a carry chain with little setup to spare. The run was stopped at global route and the change was not kept. A fix has to change the two branches' latency in the same direction at both corners, for example by giving the row gate's copies the same leaf level as the product gate's, or by moving the product registers onto the product gate.
+
 Sign-off checks on int-4
 ------------------------
 
