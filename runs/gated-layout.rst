@@ -187,3 +187,12 @@ Static drop at 1.25 times each run's power, against 3%:
 The drop maps of int-1 are doc/images/drop_map_int1_RUN_RAIL.png. The power run was not repeated on int-4, whose flow differs from int-1's in the floorplan screens, the FIFO grid and the hold repair but not in the RTL.
 
 What was not run: the sign-off command's slack and electrical checks, DRC, LVS and the rest of ``make signoff`` on any of these layouts.
+
+Record run on int-4
+-------------------
+
+``signoff run signoff/chest.toml --only bench,size,placement,routing,power,slack,ir,constrained,exceptions,goals --record -j 4`` on the int-4 layout passed all ten checks and wrote 19 figures to runs/signoff.csv, among them the five that the file lacked (``est_rate_vs_target`` 1, ``excepted_endpoints`` 16,878, ``exceptions`` 20, ``max_delays_ns`` 31.695, ``timed_endpoints`` 96,468). Its only failure was the record check's own note that nothing failed under ``chest:record:*`` any longer, so that row was removed. The run took 68 minutes, most of it in the exceptions check::
+
+   PASS  exceptions   3 of 3 items passed, 4088 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... die_area_um2=52869 core_area_um2=50861 ... setup_slack_ns=0.009492 hold_slack_ns=0.002051 ... die_aspect=1.4885

@@ -41,14 +41,13 @@ Figures name their run, and every run of this commit's layout is the flow of `60
 
 ## Status
 
-Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair with hold buffers on branches, global and detailed routing, the timing ECO, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts. The CI dry run of `4d99886` on a clean clone is the last check made before landing.
+Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair with hold buffers on branches, global and detailed routing, the timing ECO, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts; the record file runs/signoff.csv, written by a `--record` run of the bench, size, placement, routing, power, slack, ir, constrained, exceptions and goals checks on the int-4 layout, all of which passed. The CI dry run of `4d99886` on a clean clone is the last check made before landing.
 
 Open:
 
 - the flow's timing misses setup by 13.2 ps at the slow corner on one path of the first pass, from an operand register to `u_acorr.u_sum.product[122]` (`flow_setup_slack` in `signoff/pending`). The product registers hang on copies of the new row gate, which drive them directly, while the operands sit one leaf buffer below copies of the product gate, so the capture clock leads by about 80 ps, and the endpoint carries two hold buffers for the full adders' negative fast-corner arcs. Sign-off's own extraction finds the path met (+9.5 ps is its worst setup). One attempt (hold buffers on branches, runs/overflow-hold.rst and runs/gated-layout.rst) took it from -22.8 to -13.2 ps;
 - global routing leaves one track of overflow on each of two gcell edges of the gated netlist, which the detailed router clears (`flow_global_overflow`); the same floorplan gives the frozen netlist none;
 - `make signoff` has not run on this commit. DRC, LVS, gate-level simulation, crossings, scan shift and the rest were last run on the frozen layout;
-- the record file runs/signoff.csv lacks five figures (`chest:record:*`); a `--record` run on the int-4 layout was started but is not part of this commit;
 - weaknesses found: the tracker's rings rely on symbol spacing (5 cycles of margin at LANES = 4) rather than an interlock, and the front end reads the sequencer's match in place on a timing argument; both are covered by assertions or runs, not by proof. The gating change rests on each unit's assertion that every input event follows a cycle with its root enable high, and on port checksums equal to those of the same RTL with every root gate forced open, not on a sequential equivalence proof. The equivalence proof in CI reads the routed netlist with the clock-gate copies merged back, a step that its script checks on the copies' structure, so a repair that builds one copy's enable from other cells stops it (seen once on the frozen netlist, runs/overflow-hold.rst). Six mutants survive the benches; each changes nothing at the ports of the design as built, for the reasons in doc/design_review.rst. The FIFO register file's Liberty view draws about 8 mW, far above the specification's 1.2 mW for IR, and the sign-off drop uses the Liberty figure. The full-load power is taken over a steady-state window of 30,000 cycles. The power run was made on int-1, whose flow differs from int-4's in the floorplan screens, FIFO grid and hold repair. The `selection` run reaches the latency limit of 24 exactly.
 
 ## Using the repository
