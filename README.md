@@ -12,7 +12,7 @@ The RTL was frozen at `94eb741`. Two later changes have their reasons in doc/des
 
 ## Targets and results
 
-Figures name their run, and every run of this commit's layout is the flow of `60702ba`, which differs from this commit only in documents and comments. "int-4" is that flow (`make ci-flow THREADS=8`; the CI dry run of `60702ba` on a clean clone repeated it exactly), followed by the sign-off command's slack, electrical, ir, grid, placement and routing checks on its layout (runs/gated-layout.rst). "int-1" is the same RTL with the flow of fifo-1, on whose layout the power script ran whole (runs/gated-layout.rst). "function" is the sign-off command's lock, design, bench, coverage and mutants checks on this RTL. "make signoff" is the complete `make signoff` of `5b14b60` from a clean clone, with the frozen RTL and the earlier gates-4 layout (runs/make-signoff-3.rst); its figures are given only where nothing newer exists.
+Figures name their run, and every run of this commit's layout is the flow of `60702ba`, which differs from this commit only in documents, comments, the pending list and the record file. "int-4" is that flow (`make ci-flow THREADS=8`; the CI dry run of `60702ba` on a clean clone repeated it exactly), followed by the sign-off command's slack, electrical, ir, grid, placement and routing checks on its layout (runs/gated-layout.rst). "int-1" is the same RTL with the flow of fifo-1, on whose layout the power script ran whole (runs/gated-layout.rst). "function" is the sign-off command's lock, design, bench, coverage and mutants checks on this RTL. "make signoff" is the complete `make signoff` of `5b14b60` from a clean clone, with the frozen RTL and the earlier gates-4 layout (runs/make-signoff-3.rst); its figures are given only where nothing newer exists.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Figures name their run, and every run of this commit's layout is the flow of `60
 
 ## Status
 
-Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair with hold buffers on branches, global and detailed routing, the timing ECO, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts; the record file runs/signoff.csv, written by a `--record` run of the bench, size, placement, routing, power, slack, ir, constrained, exceptions and goals checks on the int-4 layout, all of which passed. The CI dry run of `4d99886` on a clean clone is the last check made before landing.
+Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair with hold buffers on branches, global and detailed routing, the timing ECO, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts; the record file runs/signoff.csv, written by a `--record` run of the bench, size, placement, routing, power, slack, ir, constrained, exceptions and goals checks on the int-4 layout, all of which passed. The CI dry run (`.ci/run`) of `0e53f02` on a clean clone, with an empty HOME, is the last check made before landing.
 
 Open:
 
