@@ -323,8 +323,8 @@ These items came from the complete sign-off run of the frozen layout and the pow
      - runs/overflow-hold.rst, runs/gated-layout.rst (int-4)
    * - Setup closed at +0.1 ps only after SLVT swaps, and hold buffers for the first pass's adder rows landed on setup-critical stems (28 to 41 ps each at the slow corner).
      - serious
-     - Hold repair puts its buffers on branches that have setup slack and takes back buffers on late stems (runs/overflow-hold.rst). On the gated netlist the remaining miss (-13.2 ps) comes from the row gate's copies, which clock the product registers about 80 ps ahead of the operand registers at the slow corner. Not yet fixed.
-     - runs/gated-layout.rst (int-4); ``flow_setup_slack`` in signoff/pending
+     - Hold repair puts its buffers on branches that have setup slack and takes back buffers on late stems (runs/overflow-hold.rst). On the gated netlist the remaining miss (-13.2 ps) came from the row gate's copies, which clock the product registers ahead of the operand registers at the slow corner, so the end needs hold buffers at its input. The ECO now swaps thresholds one step and one cell at a time, taking back only the swap that breaks hold, which keeps the two hold buffers' swaps that the old all-or-nothing take-back lost: setup +5.4 ps with 29 swaps.
+     - runs/gated-layout.rst (int-4, int-6)
    * - With the root gate of the output stage closing between REs, the enable of the output data gate, which ``est_ready`` reaches through its 300 ps budget, missed the gate's setup by 7.3 ps.
      - serious
      - The clock pins of that gate and its copies get a buffer of their own after the tree, as the SNR result registers already do.

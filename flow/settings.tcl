@@ -72,6 +72,7 @@ set cts_max_skew 30
 # timing repair (ps)
 set setup_margin 0
 set hold_margin 0
+set eco_setup_margin 5
 
 # Hold buffers go first onto branches with setup slack (flow/hold.tcl). A
 # BUFx2 adds about 13 ps at the fast corner and 28 ps at the slow one, and a
