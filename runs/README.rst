@@ -446,3 +446,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - -
      - -
      - `gated-layout <gated-layout.rst>`_
+   * - int-6, int-4 with threshold swaps one step and one cell at a time in the ECO
+     - 4ce933b
+     - views
+     - +5.4 (29 ECO swaps)
+     - 0
+     - +2.3 (fast)
+     - 2 tracks on 2 gcell edges
+     - 0
+     - 35,368
+     - `gated-layout <gated-layout.rst>`_

@@ -89,6 +89,44 @@ Run int-5 tried useful skew on the cause: the clock pins of the row gate and its
 
 The hold repair could not mend these, because every pin on the short paths also starts a carry chain with little setup to spare. The run was stopped at global route and the change was not kept. A fix has to change the two branches' latency in the same direction at both corners, for example by giving the row gate's copies the same leaf level as the product gate's, or by moving the product registers onto the product gate.
 
+Threshold swaps one step at a time
+----------------------------------
+
+After int-5 the ECO itself was read. It swapped every cell of every failing path to SLVT in one round, then took back every swapped cell of any path that now missed hold at the fast corner. On the product path that took back the two hold buffers together with the full adders, so the end kept all 83 ps of its hold buffers at RVT::
+
+   worst slack max -13.2
+   eco.tcl: round 1, 42 swaps, 5 taken back in all
+   eco.tcl: round 2, 0 swaps, 5 taken back in all
+   eco.tcl: 37 cells swapped to SLVT
+
+The same routed database, timed with the ECO's extraction, showed that the buffers alone could close the end. Swapping the BUFx4 and the BUFx2 to LVT gave setup +5.2 ps and hold +3.3 ps at that end, and to SLVT +14.8 ps and +0.9 ps. Only the adders' swap broke hold (-0.5 ps with ``_168357_`` at SLVT).
+
+The ECO now swaps one cell at a time, the slowest stage of the worst path first, one threshold step per swap (RVT to LVT, LVT to SLVT). After each swap it times the hold paths through that cell at the fast corner and takes back that swap alone if one misses. An end is left once its setup slack reaches ``eco_setup_margin`` (5 ps), which leaves part of the difference between this extraction and sign-off's in hand. Run int-6 is int-4's flow with this ECO (``make check-slack THREADS=8``). Every stage before the ECO repeated int-4 exactly (-13.2 ps after routing, the same overflow and hold)::
+
+   eco.tcl: round 1, 32 swaps kept, 32 tried, 0 held back
+   eco.tcl: round 2, 0 swaps kept, 32 tried, 0 held back
+   eco.tcl: 29 cells swapped to a faster threshold
+   PASS  setup at the slow corner: worst slack 5.4 ps
+   PASS  hold at the fast corner: worst slack 2.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow timing after the ECO
+     - int-4
+     - int-6
+   * - setup slow / typical / fast
+     - -13.2 / +116.5 / +167.6 ps
+     - +5.4 / +116.5 / +167.6 ps
+   * - hold slow / typical / fast
+     - +8.9 / +8.2 / +2.3 ps
+     - +8.9 / +8.2 / +2.3 ps
+   * - swaps
+     - 37, all to SLVT
+     - 29 (25 to SLVT, 4 to LVT)
+
+On the product end the ECO kept ``_177183_`` at SLVT and the BUFx4 hold buffer at LVT. ``flow_setup_slack`` was removed from signoff/pending. The cause in the clock tree stays: the row gate's copies still clock the product registers ahead of their operands at the slow corner, and the end still needs hold buffers, so it has little margin at either corner. What was not run on int-6 at this point: the sign-off command and the power script (the complete ``make signoff`` of this flow is recorded in runs/).
+
 Sign-off checks on int-4
 ------------------------
 
