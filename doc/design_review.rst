@@ -319,8 +319,8 @@ These items came from the complete sign-off run of the frozen layout and the pow
      - runs/power-scenarios.rst before, runs/gated-layout.rst after
    * - Global routing left 51 tracks of overflow on 50 gcell edges over the west FIFO macro and south-east of the state macro, which the detailed router cleared.
      - minor
-     - The FIFO macros' own grid keeps M6 straps at a wider pitch, a density screen and a free margin keep logic off the state macro's pin side, and placement aims its routability below the raw tracks (runs/overflow-hold.rst). The frozen netlist then routes globally with none. The gated netlist still leaves two tracks on two edges, which stays open.
-     - runs/overflow-hold.rst, runs/gated-layout.rst (int-4)
+     - The FIFO macros' own grid keeps M6 straps at a wider pitch, a density screen and a free margin keep logic off the state macro's pin side, and placement aims its routability below the raw tracks (runs/overflow-hold.rst). The frozen netlist then routes globally with none. The gated netlist left one track over on each of two edges at the pin sides of the state macro and the west FIFO macro, over the router's reserve but not over the real tracks. The reserve is now a quarter of the tracks on M2 to M4, which hold the pins, and 15% on M5 to M7, and the gated netlist routes globally with none.
+     - runs/overflow-hold.rst, runs/gated-layout.rst (int-4, int-7)
    * - Setup closed at +0.1 ps only after SLVT swaps, and hold buffers for the first pass's adder rows landed on setup-critical stems (28 to 41 ps each at the slow corner).
      - serious
      - Hold repair puts its buffers on branches that have setup slack and takes back buffers on late stems (runs/overflow-hold.rst). On the gated netlist the remaining miss (-13.2 ps) came from the row gate's copies, which clock the product registers ahead of the operand registers at the slow corner, so the end needs hold buffers at its input. The ECO now swaps thresholds one step and one cell at a time, taking back only the swap that breaks hold, which keeps the two hold buffers' swaps that the old all-or-nothing take-back lost: setup +5.4 ps with 29 swaps.

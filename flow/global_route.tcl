@@ -17,6 +17,7 @@ read_sdc $::env(SDC)
 source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
 set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer $global_route_adjustment
+set_global_routing_layer_adjustment $upper_route_bottom_layer-$signal_top_layer $upper_route_adjustment
 
 # Overflow is read from the congestion report, which lists every gcell edge over
 # its adjusted capacity, and is absent when there is none. The router itself

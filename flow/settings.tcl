@@ -90,7 +90,13 @@ set hold_branch_most 4
 set route_hold_margin 5
 
 # routing
+# The global router keeps a share of each layer's tracks in hand for what it
+# does not see, mostly pin access and vias. M2 to M4 hold the cell and macro
+# pins and keep a quarter. M5 to M7 hold only the north pins and the long
+# wires, among them every wire that crosses a macro, and keep less.
 set global_route_adjustment 0.25
+set upper_route_bottom_layer M5
+set upper_route_adjustment 0.15
 set detailed_route_iterations 64
 
 # fill, widest first, in every flavor because a gap takes its neighbours' implant
