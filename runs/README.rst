@@ -456,3 +456,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,368
      - `gated-layout <gated-layout.rst>`_
+   * - int-7, int-6 with a reserve of 15% on M5 to M7 at global route
+     - 81118a0
+     - views
+     - +5.8 (25 ECO swaps)
+     - 0
+     - +2.0 (fast)
+     - none
+     - 0
+     - 35,376
+     - `gated-layout <gated-layout.rst>`_

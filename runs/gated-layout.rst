@@ -127,6 +127,57 @@ The ECO now swaps one cell at a time, the slowest stage of the worst path first,
 
 On the product end the ECO kept ``_177183_`` at SLVT and the BUFx4 hold buffer at LVT. ``flow_setup_slack`` was removed from signoff/pending. The cause in the clock tree stays: the row gate's copies still clock the product registers ahead of their operands at the slow corner, and the end still needs hold buffers, so it has little margin at either corner. What was not run on int-6 at this point: the sign-off command and the power script (the complete ``make signoff`` of this flow is recorded in runs/).
 
+Reserve on the upper layers
+---------------------------
+
+The two edges that int-4 and int-6 left over capacity both lie just inside the pin edge of a macro: the state macro's at (45.6, 114.6) um and the west FIFO macro's at (104.9, 136.2) um::
+
+   srcs: net:_022941_ net:_022947_ net:_022952_ net:_022956_ net:_022962_ net:_048859_ net:net13851
+   comment: capacity:6 usage:7 congestion:1
+   srcs: net:_008196_ net:hold_branch_net25832 ... net:hold_branch_net29080
+   comment: capacity:6 usage:7 congestion:1
+
+The macros block M1 to M4, so M6 is the only horizontal layer there. Five or six of the seven nets of each edge end on a pin of that gcell row (the state macro's read data, or hold buffers in front of the FIFO's write data), and the seventh crosses the macro: a west-edge input (``net13851``) and a lane net over the state macro, an estimate register's output over the FIFO. The router stopped after six extra rounds with ``GRT-9010 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks``: the edges were over the quarter of the tracks that it keeps in hand on every layer, not over the tracks themselves. Setting more rounds changed nothing.
+
+That reserve stands for what global routing does not see, mostly pin access and the vias down to the pins, and M2 to M4 hold every cell and macro pin. M5 to M7 hold only the north pins and the long wires, among them every wire that crosses a macro. The reserve is therefore kept at a quarter on M2 to M4 and lowered to 15% on M5 to M7. On int-6's repaired database the first global route then ended without overflow, and so did 15% on M6 alone. Run int-7 is the whole flow with the new reserve (``make check_floorplan check_layout check-slack THREADS=8``)::
+
+   global_route.tcl: overflow 0 tracks on 0 gcell edges
+   router violations 0
+   unrouted nets 0
+   eco.tcl: 25 cells swapped to a faster threshold
+   PASS  setup at the slow corner: worst slack 5.8 ps
+   PASS  hold at the fast corner: worst slack 2.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - int-6
+     - int-7
+   * - overflow at global route
+     - 2 tracks on 2 edges
+     - none
+   * - router violations, unrouted nets
+     - 0, 0
+     - 0, 0
+   * - flow setup slow / typical / fast
+     - +5.4 / +116.5 / +167.6 ps
+     - +5.8 / +117.2 / +168.2 ps
+   * - flow hold slow / typical / fast
+     - +8.9 / +8.2 / +2.3 ps
+     - +9.1 / +7.5 / +2.0 ps
+   * - ECO swaps
+     - 29
+     - 25
+   * - area
+     - 35,368 um2
+     - 35,376 um2
+
+The congestion map of int-7's global route is runs/upper-reserve-congestion.png. ``flow_global_overflow`` was removed from signoff/pending, which is now empty. The lower reserve leaves the detailed router less room on M5 to M7 than the global routes assumed before; it still ended with no violation. The sign-off command and the power script were not run on int-7 alone; the complete ``make signoff`` of this flow is recorded in runs/.
+
+.. image:: upper-reserve-congestion.png
+   :width: 600
+
 Sign-off checks on int-4
 ------------------------
 
