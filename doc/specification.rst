@@ -475,7 +475,7 @@ After the tree the clock pins of the output data gate and its copies get a buffe
 
 Hold is repaired twice, each time with the slow corner (SS views) and the fast corner (FF views) loaded in one session. The first repair follows the tree and works on placement estimates, after setup repair, so that hold buffers do not land on paths that setup repair then rebuilds. The second works on the global routes, which time closer to the extracted layout, and the nets that it touches are routed again. The first keeps no margin beyond the 8 ps hold uncertainty, since a margin there doubled the hold buffers and put some on the first pass's slowest paths. The second keeps 5 ps, because detailed routing took up to 9.5 ps of fast-corner hold after it. The fast corner is the one that binds. The macros have one typical view with a 50 ps hold requirement on every input, which therefore applies at both corners. The pin channels between facing columns are soft placement blockages, so they stay open for pin access and for repair cells such as the hold buffers of macro inputs.
 
-A last timing ECO works on the routed database after extraction. It swaps every cell of a path that still misses setup at the slow corner to its SLVT twin and takes back any swap that breaks hold at the fast corner, for at most four rounds. A swap that was taken back is not tried again, so the next round goes on with the other cells of the paths that still miss, the scan registers among them. Synchronizers, clock gates and macros are left as they are. The twins have the same footprint and pins, so no route changes. The paths that reach this stage are mostly the first pass's adder rows, whose full adders have negative arc delays at the fast corner and so carry hold buffers that cost 28 to 41 ps each at the slow corner.
+A last timing ECO works on the routed database after extraction. It takes the paths that still miss setup at the slow corner, or meet it by less than 5 ps, worst first, and swaps their cells one at a time, the slowest stage first, one threshold step each (RVT to LVT, LVT to SLVT). After each swap it times the hold paths through that cell at the fast corner and takes the swap back if one of them misses, and that cell is not tried again. A path is left once it has 5 ps of setup slack. Synchronizers, clock gates and macros are left as they are. The faster cells have the same footprint and pins, so no route changes. The paths that reach this stage are mostly the first pass's adder rows, whose full adders have negative arc delays at the fast corner and so carry hold buffers that cost 28 to 41 ps each at the slow corner. One swap at a time matters there, because a path's hold buffers and its adders lie on the same short path: swapping the buffers alone keeps hold, while swapping the adders as well breaks it.
 
 Timing views of the block are written in one session for each corner, because with several corners loaded the fast view takes the slow corner's clock-to-output delays, which would hide hold misses at the chip level.
 
@@ -512,7 +512,7 @@ The plan's 10,500 um2 of standard cells would have given a core of 46,600 um2 (2
 
 No macro sits on the north edge, because all wide traffic enters and leaves there. The south edge holds one row of 84 um columns: the eight pilot macros in the middle and one coefficient stack a lane (two 256x64 macros) at the ends, the first half of the lanes at the west end and the second half at the east end. At LANES = 4 that is twelve columns, lanes 0 and 1 west and lanes 2 and 3 east. At LANES = 2 it is ten, lane 0 west and lane 1 east. The layout counts the lanes from the netlist's coefficient macros, so LANES must be even. The macros' pins lie on one long side, so the columns face each other in pairs, the west one mirrored, and each pair's pin fields share one 8 um channel. Pairs stand back to back, 0.216 um (four sites) apart, and the two macros of a stack stand 0.192 um apart, because where macros abut, their M4 supply rails and obstructions meet. A pair takes 41.44 um of the core width, so twelve columns take 249.7 um and ten take 208.1 um. The channels hold the pin access and the hold buffers.
 
-The macros block M1 to M4, so the only horizontal layer over the row is M6. Logic placed beside the row, next to a stack whose pins face the other way, would reach those pins only across the macros on M6. Where the row is narrower than the core, the core beside it is therefore kept free of logic up to the row's height, by soft blockages like those of the channels. The state macro has over 500 pins on its 47 um east edge, which take every M4 track there, so a 12 um strip in front of that edge is kept in the same way, and so is the margin west of the macro, whose logic otherwise reached the pins across the macro on M6. During global placement a 40 um band south-east of the macro is held to 60% density, because lane 0's logic packed into the 23 um between the south row and the macro and its wires overflowed there. The screen is taken off after global placement. Placement aims its routability at 65% of the raw tracks. The FIFO pair's channel is 8.64 um wide and is centred between two pairs of M5 straps, at the gap between strap pairs nearest to the middle of the estimate pins. The channel's rows are short, and their rails reach the grid only where a strap crosses them. With the channel centred on the pins alone, one strap pair fell just outside its rows, so the rails were fed from one end, and two clock buffers 5 um from that end set the block's worst static drop (17.6 mV, 2.51%, in the complete sign-off run of ``5b14b60``).
+The macros block M1 to M4, so the only horizontal layer over the row is M6. Logic placed beside the row, next to a stack whose pins face the other way, would reach those pins only across the macros on M6. Where the row is narrower than the core, the core beside it is therefore kept free of logic up to the row's height, by soft blockages like those of the channels. The state macro has over 500 pins on its 47 um east edge, which take every M4 track there, so a 12 um strip in front of that edge is kept in the same way, and so is the margin west of the macro, whose logic otherwise reached the pins across the macro on M6. During global placement a 40 um band south-east of the macro is held to 60% density, because lane 0's logic packed into the 23 um between the south row and the macro and its wires overflowed there. The screen is taken off after global placement. Placement aims its routability at 65% of the raw tracks. Global routing keeps a quarter of the tracks on M2 to M4 in hand for pin access and vias, and 15% on M5 to M7, which hold no cell or macro pins. The last overflow of the gated netlist lay at the pin edges of the state macro and the west FIFO macro, over that reserve but not over the tracks. The FIFO pair's channel is 8.64 um wide and is centred between two pairs of M5 straps, at the gap between strap pairs nearest to the middle of the estimate pins. The channel's rows are short, and their rails reach the grid only where a strap crosses them. With the channel centred on the pins alone, one strap pair fell just outside its rows, so the rails were fed from one end, and two clock buffers 5 um from that end set the block's worst static drop (17.6 mV, 2.51%, in the complete sign-off run of ``5b14b60``).
 
 The window logic lies just above the pilot row and each lane above its coefficient stack. A middle band about 60 um deep holds the lanes, the sequencer and the APB slave on the west side, the covariance macro (47 um high) at the west under the covariance pins, and the two FIFO macros at the middle under the estimate pins. A north band about 30 um deep holds only the I/O stages under their pins: the front end and first pass at the north-east under ``re_*``, the gather and output registers in the middle under ``est_*``, and the covariance output registers at the north-west under ``cov_*``.
 
