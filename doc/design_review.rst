@@ -323,9 +323,13 @@ These items came from the complete sign-off run of the frozen layout and the pow
      - runs/overflow-hold.rst, runs/gated-layout.rst (int-4, int-7)
    * - Setup closed at +0.1 ps only after SLVT swaps, and hold buffers for the first pass's adder rows landed on setup-critical stems (28 to 41 ps each at the slow corner).
      - serious
-     - Hold repair puts its buffers on branches that have setup slack and takes back buffers on late stems (runs/overflow-hold.rst). On the gated netlist the remaining miss (-13.2 ps) came from the row gate's copies, which clock the product registers ahead of the operand registers at the slow corner, so the end needs hold buffers at its input. The ECO now swaps thresholds one step and one cell at a time, taking back only the swap that breaks hold, which keeps the two hold buffers' swaps that the old all-or-nothing take-back lost: setup +5.4 ps with 29 swaps.
-     - runs/gated-layout.rst (int-4, int-6)
+     - Hold repair puts its buffers on branches that have setup slack and takes back buffers on late stems (runs/overflow-hold.rst). On the gated netlist the remaining miss (-13.2 ps) came from the row gate's copies, which clock the product registers ahead of the operand registers at the slow corner, so the end needs hold buffers at its input. The ECO now swaps thresholds one step and one cell at a time, taking back only the swap that breaks hold, which keeps the two hold buffers' swaps that the old all-or-nothing take-back lost: setup +5.4 ps with 29 swaps (int-6), +5.8 ps with 25 in the release layout. The cause in the clock tree stays, so these ends still close only where the hold repair before the ECO lands well, and a trial with another change elsewhere left one 30.1 ps short.
+     - runs/gated-layout.rst (int-4, int-6, int-7), runs/make-signoff-4.rst
    * - With the root gate of the output stage closing between REs, the enable of the output data gate, which ``est_ready`` reaches through its 300 ps budget, missed the gate's setup by 7.3 ps.
      - serious
      - The clock pins of that gate and its copies get a buffer of their own after the tree, as the SNR result registers already do.
      - runs/gated-layout.rst (int-3, int-4)
+   * - The late clock on the output data gate delays the ``est_*`` output registers by about 56 ps, so in the make signoff run of ``21780d2`` they reach their clock 62.7 ps after the mean port register arrival at the slow corner, against a port skew limit of 33.9 ps.
+     - serious
+     - Not yet fixed. The plain ICG cell for the gate (41 ps of enable setup instead of 86) closes the enable path without a late clock and keeps the registers in line, but the layout of that trial missed setup on a first-pass product register, whose ends close only by chance until the product registers' clocking is changed.
+     - runs/make-signoff-4.rst; ``chest:clocks:port_skew/*`` in signoff/pending
