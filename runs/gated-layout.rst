@@ -125,7 +125,7 @@ The ECO now swaps one cell at a time, the slowest stage of the worst path first,
      - 37, all to SLVT
      - 29 (25 to SLVT, 4 to LVT)
 
-On the product end the ECO kept ``_177183_`` at SLVT and the BUFx4 hold buffer at LVT. ``flow_setup_slack`` was removed from signoff/pending. The cause in the clock tree stays: the row gate's copies still clock the product registers ahead of their operands at the slow corner, and the end still needs hold buffers, so it has little margin at either corner. What was not run on int-6 at this point: the sign-off command and the power script (the complete ``make signoff`` of this flow is recorded in runs/).
+On the product end the ECO kept ``_177183_`` at SLVT and the BUFx4 hold buffer at LVT. ``flow_setup_slack`` was removed from signoff/pending. The cause in the clock tree stays: the row gate's copies still clock the product registers ahead of their operands at the slow corner, and the end still needs hold buffers, so it has little margin at either corner. What was not run on int-6: the sign-off command and the power script.
 
 Reserve on the upper layers
 ---------------------------
@@ -173,7 +173,7 @@ That reserve stands for what global routing does not see, mostly pin access and 
      - 35,368 um2
      - 35,376 um2
 
-The congestion map of int-7's global route is runs/upper-reserve-congestion.png. ``flow_global_overflow`` was removed from signoff/pending, which is now empty. The lower reserve leaves the detailed router less room on M5 to M7 than the global routes assumed before; it still ended with no violation. The sign-off command and the power script were not run on int-7 alone; the complete ``make signoff`` of this flow is recorded in runs/.
+The congestion map of int-7's global route is runs/upper-reserve-congestion.png. ``flow_global_overflow`` was removed from signoff/pending, which is now empty. The lower reserve leaves the detailed router less room on M5 to M7 than the global routes assumed before; it still ended with no violation. The sign-off command and the power script were not run on int-7 alone. The complete ``make signoff`` of ``21780d2``, whose flow is int-7's, is runs/make-signoff-4.rst.
 
 .. image:: upper-reserve-congestion.png
    :width: 600
