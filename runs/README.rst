@@ -466,3 +466,23 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,376
      - `gated-layout <gated-layout.rst>`_
+   * - make signoff of 21780d2 (release 1.0), the int-7 flow from a clean clone, the sign-off command and every project script
+     - 21780d2
+     - sign-off (FAIL: clocks, port skew 62.7 ps against 33.9)
+     - +5.8 flow, +10.0 sign-off
+     - 0
+     - +1.9 (fast, sign-off)
+     - none
+     - 0
+     - 35,376
+     - `make-signoff-4 <make-signoff-4.rst>`_
+   * - skew-1, int-7 with the plain ICG cell for the output data gate instead of its late clock
+     - working tree after de86c1e
+     - views
+     - -30.1
+     - -0.030
+     - -0.3 (fast)
+     - none
+     - 0
+     - 35,331
+     - `make-signoff-4 <make-signoff-4.rst>`_
