@@ -99,7 +99,7 @@ Full scan has 16 chains (``scan_in[i]`` to ``scan_out[i]``): 14 clocked by ``clk
 Power
 -----
 
-The block has one supply pair (VDD, VSS), reached from the chip's bumps through the M8 and M9 straps of the abstract. Standard-cell and macro power at the typical corner, on the routed netlist with activity from the testbench runs of each scenario (run int-1 of runs/gated-layout.rst):
+The block has one supply pair (VDD, VSS), reached from the chip's bumps through the M8 and M9 straps of the abstract. Standard-cell and macro power at the typical corner, on the routed netlist with activity from the testbench runs of each scenario (the power script in the ``make signoff`` run of release 1.0, runs/make-signoff-4.rst):
 
 .. list-table::
    :header-rows: 1
@@ -110,37 +110,37 @@ The block has one supply pair (VDD, VSS), reached from the chip's bumps through 
      - ratio of standard cells to full load
      - bound
    * - full load (four FR2 carriers, back-to-back CORESETs)
-     - 41.21
+     - 41.42
      - 69.40
      - 1
      - reference
    * - one FR1 100 MHz carrier
-     - 11.30
+     - 11.06
      - 69.39
-     - 0.274
+     - 0.267
      - 0.40
    * - idle (clock running, no occasion)
-     - 5.14
+     - 4.83
      - 69.39
-     - 0.125
+     - 0.117
      - 0.15
 
 The macro figures come from the kit's Liberty views, which draw the same in every scenario. For the drop, the specification gives each macro 3.0 mW (256x128), 1.8 mW (256x64), 2.5 mW (64x256) and 1.2 mW (64x64) when enabled every cycle, and a tenth of that otherwise. ``make power`` writes the full reports (power by group and by unit, the ratios, the drop of each rail with its worst node and a drop map) into ``build/handoff/power``.
 
-The specification's static drop is 3% a rail at 1.25 times full-load power, shared between the block and the chip's grid above it. The block's grid assumes bumps on a 50 um pitch over the whole block, VDD and VSS alternating as a checkerboard, each bump feeding the M9 straps under a 25 um pad (``signoff/chest.bumps.toml`` lists the feed points). From those points the block's own drop is at most 1.57% at 1.25 times each scenario's power (VSS at full load, int-1), and 1.47% at the workload's own power at sign-off (int-4), so the chip's grid and bumps must hold their part to the rest of the 3%.
+The specification's static drop is 3% a rail at 1.25 times full-load power, shared between the block and the chip's grid above it. The block's grid assumes bumps on a 50 um pitch over the whole block, VDD and VSS alternating as a checkerboard, each bump feeding the M9 straps under a 25 um pad (``signoff/chest.bumps.toml`` lists the feed points). From those points the block's own drop is at most 1.54% at 1.25 times each scenario's power (VSS at full load), and 1.47% at the workload's own power at sign-off, both in the release 1.0 run, so the chip's grid and bumps must hold their part to the rest of the 3%.
 
 Known limitations
 -----------------
 
-* The design is not signed off (README). The flow's own timing misses setup by 13.2 ps on one first-pass path, which the sign-off timing finds met, and DRC, LVS, gate-level simulation and the crossing check were last run on the frozen layout.
+* The design is not signed off (README). In release 1.0 the ``est_*`` output registers reach their clock up to 62.7 ps after the mean port register arrival at the slow corner, against the port skew limit of 33.9 ps, because the output data gate has a late clock. The output budget still holds (``est_*`` outputs meet setup and hold at sign-off), and the Liberty models contain the later launch, but a chip that balances its clock to the block's mean arrival sees those outputs late by that much.
 * The memory macros have typical timing views only, so every figure that involves them is an estimate with a 10% derate.
-* Fast-corner hold inside the block is +2.1 ps at sign-off. A chip that times the block flat with other parasitics may see a few picoseconds less.
+* Fast-corner hold inside the block is +1.9 ps at sign-off (release 1.0). A chip that times the block flat with other parasitics may see a few picoseconds less.
 * The three parasitics files of the hand-off are one extraction.
 
 Views
 -----
 
-The hand-off set is built with ``make handoff``. From a clean checkout this runs the whole layout flow, the GDS merge and the views, copies the files below into ``build/handoff``, checks that they agree with each other and writes ``manifest.txt``. None of these files is kept in the repository. On the fifo-1 layout (``71b2763``), with its GDS already merged, the views, the copies and the check took 2.5 minutes at ``THREADS=4``.
+The hand-off set is built with ``make handoff``. From a clean checkout this runs the whole layout flow, the GDS merge and the views, copies the files below into ``build/handoff``, checks that they agree with each other and writes ``manifest.txt``. None of these files is kept in the repository. On the int-7 layout, the flow of release 1.0, with its GDS already merged, the views, the copies and the check took 2.3 minutes at ``THREADS=4``.
 
 .. list-table::
    :header-rows: 1
