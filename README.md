@@ -4,51 +4,61 @@ CHEST is the PDCCH DMRS channel estimator of an NR handset modem. It takes the R
 
 ![Routed layout](doc/images/chest_layout.png)
 
-The picture is the routed layout of run int-4, the layout that this commit's flow builds, drawn from its final DEF by scripts/layout_picture.py (`make layout_picture`). Standard cells are coloured by unit (the unnamed cells of synthesis by the unit of the cells that share their nets), and clock and repair buffers are grey. The eight pilot-buffer macros and the two coefficient stacks stand in facing pairs along the south edge, the covariance state macro and the two FIFO macros in the middle band. The stream pins are on the north edge, and APB, test, clocks and resets on the west edge. The M8 and M9 straps cover the whole core but are drawn only along the east edge.
+The picture is the routed layout of release 1.0 (the `make signoff` run of `21780d2`), drawn from its final DEF by scripts/layout_picture.py (`make layout_picture`). Standard cells are coloured by unit (the unnamed cells of synthesis by the unit of the cells that share their nets), and clock and repair buffers are grey. The eight pilot-buffer macros and the two coefficient stacks stand in facing pairs along the south edge, the covariance state macro and the two FIFO macros in the middle band. The stream pins are on the north edge, and APB, test, clocks and resets on the west edge. The M8 and M9 straps cover the whole core but are drawn only along the east edge.
 
-The design is **not signed off**. `make signoff` has not yet run on this commit. On its layout the sign-off command's slack, electrical, drop, grid, placement and routing checks pass, both power ratios are met on the routed netlist of the same RTL, and the routed netlist is proved equal to the RTL. The flow's own timing still misses setup by 13.2 ps on one path, and global routing leaves two tracks of overflow. What stays open is listed under Status.
+The design is **not signed off**. The complete `make signoff` of release 1.0 ended in `SIGNOFF FAIL` on one check: the output registers behind the output data gate reach their clock up to 62.7 ps after the mean port register arrival, against 33.9 ps. Every other sign-off check passed, among them slack in both modes at every corner, DRC, LVS, gate-level simulation, crossings, IR drop, coverage and mutants, and so did every project script. What stays open is listed under Status.
 
-The RTL was frozen at `94eb741`. Two later changes have their reasons in doc/design_review.rst: the clock gating that follows each unit's work (Clock gating review), and reads held inside their arrays with assertions that wait for the first reset (Changes after the RTL freeze). The netlist synthesizes to 99,466 cells. The outline is fixed at the freeze, a core of 276.21 x 184.14 um in a die of 280.53 x 188.46 um, which this netlist fills to 62.6% at the floorplan.
+The RTL was frozen at `94eb741`. Two later changes have their reasons in doc/design_review.rst: the clock gating that follows each unit's work (Clock gating review), and reads held inside their arrays with assertions that wait for the first reset (Changes after the RTL freeze). The netlist synthesizes to 99,451 standard cells and 15 macros. The outline is fixed at the freeze, a core of 276.21 x 184.14 um in a die of 280.53 x 188.46 um, which this netlist fills to 62.6% at the floorplan.
+
+## Release 1.0
+
+Release 1.0 is commit `21780d2`. `make signoff THREADS=8 SIGNOFF_JOBS=4` ran once on a clean clone of it with an empty home folder (runs/make-signoff-4.rst): the flow to GDS and the views, the whole sign-off command in both modes, then the floorplan check, the slack check, the equivalence proof, the four-state reset simulation, the scan shift and the power script. The sign-off verdict was
+
+    SIGNOFF FAIL chest (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, levels, faults
+
+The clone stood in a folder without the locked limits, so its lock check had nothing to compare (N/A). `signoff run --only lock` on another clone of `21780d2` compared them and passed. Commits after `21780d2` change documents and the pending list only.
+
+The hand-off set is built by `make handoff` into build/handoff: the routed database, DEF, GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, the SDC of both modes, the pin-order file and the power reports, with a manifest of the commit and checksum of each file. It was built and its views' agreement check passed on int-7, the flow of `21780d2` (runs/gated-layout.rst), but not in the release run itself. doc/integration.rst describes each view and what the chip must provide.
 
 ## Targets and results
 
-Figures name their run, and every run of this commit's layout is the flow of `60702ba`, which differs from this commit only in documents, comments, the pending list and the record file. "int-4" is that flow (`make ci-flow THREADS=8`; the CI dry run of `60702ba` on a clean clone repeated it exactly), followed by the sign-off command's slack, electrical, ir, grid, placement and routing checks on its layout (runs/gated-layout.rst). "int-1" is the same RTL with the flow of fifo-1, on whose layout the power script ran whole (runs/gated-layout.rst). "function" is the sign-off command's lock, design, bench, coverage and mutants checks on this RTL. "make signoff" is the complete `make signoff` of `5b14b60` from a clean clone, with the frozen RTL and the earlier gates-4 layout (runs/make-signoff-3.rst); its figures are given only where nothing newer exists.
+Every figure is from the `make signoff` run of release 1.0 (`21780d2`), unless the last column names another run.
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock | 1.475 GHz (677.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | sign-off setup +9.5 ps slow, +118.2 ps typical, +168.9 ps fast (shift +8.79 ns); **flow -13.2 ps slow**, +116.5 typical, +167.6 fast | int-4 |
-| hold | 8 ps uncertainty, 50 ps at macro inputs | sign-off +7.6 ps slow, +7.9 ps typical, +2.1 ps fast in both modes; flow +8.9, +8.2, +2.3 ps | int-4 |
-| cells | about 80,000; the flow stops above 110,000 | 99,466 at LANES = 2 (157,000 at 4 before the reductions) | synthesis, int-4 |
-| throughput | LANES/4 REs a cycle (500 estimates per kcycle at LANES = 2) | 500.00 (1000.00 at LANES = 4 on the frozen RTL) | testbench run `workload`, function |
-| latency | last RE in to first estimate out at most 24 cycles | 22 (workload), 24 at most in any run (`selection`) | testbench runs, function |
-| testbench | every run passes, on RTL and netlists | 16 of 16 bench items on the RTL; netlist runs last made on the frozen RTL (make signoff) | function |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | function |
-| mutants | 85% of all, 70% of control logic | 28 of 30 (93.3%), 16 of 20 (80.0%) | function |
-| routing | signals on M1 to M7, M8 and M9 for power | 0 router violations, 0 unrouted nets; **2 tracks of global-route overflow on 2 edges** | int-4 |
-| DRC and LVS | no class of error beyond a stock block's | DRC 0 violations, LVS 7 of 7, on the frozen layout only | make signoff |
-| outline | 3:2, 63% starting utilization | core 276.21 x 184.14 um fixed at the freeze (63.0% then), 62.6% with this netlist | floorplan check, int-4 |
-| pin order | north: cov, est, re; west: APB and test | met on the placed and final layout | scripts/check_floorplan.py, int-4 |
-| SLVT share | at most 25% of cells | 3.6% of the synthesized netlist, and 37 more cells swapped by the ECO | flow/netlist_cells.py, int-4 |
-| equivalence | routed netlist equal to the RTL | proved, with the reference's x no longer a don't-care (tools/README.rst) | int-4 |
-| crossings | every crossing structured and listed | 7 of 7 on the frozen layout | make signoff |
-| slew | Liberty and SDC limits | met at every corner in both modes | sign-off electrical check, int-4 |
-| scan | 16 chains (14 on clk, 2 on pclk), shifted through on the routed netlist | 16 of 16 shifted on the frozen layout | `make check-scan-shift`, make signoff |
-| reset | no control output unknown after reset, four-state | 835 checks pass on the RTL and the synthesized netlist of the gating change, before it was merged with the array-bounds change | `make check-xreset`, runs/clock-gating-rtl.rst |
-| idle power | at most 15% of full load (standard cells) | 12.5% (5.14 of 41.21 mW) | int-1 |
-| one-carrier power | at most 40% of full load (standard cells) | 27.4% (11.30 of 41.21 mW; 54.1% before the gating change) | int-1 |
-| static IR drop, sign-off | at most 2.4% at the workload's power | 1.30% VDD, 1.47% VSS | sign-off ir check, int-4 |
-| static IR drop, three runs | at most 3% a rail at 1.25 times each run's power | 1.57% full load, 1.42% one carrier, 1.39% idle (worst rail) | int-1 |
+| core clock | 1.475 GHz (677.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | sign-off setup +10.0 ps slow, +120.5 ps typical, +170.8 ps fast (shift +8.79 ns); flow +5.8 ps slow | release |
+| hold | 8 ps uncertainty, 50 ps at macro inputs | sign-off +7.4 ps slow, +7.4 ps typical, +1.9 ps fast in both modes; flow +9.1, +7.5, +2.0 ps | release |
+| port skew | port registers within 5% of the period of their mean clock arrival | **62.7 ps slow, 42.3 ps typical (limit 33.9 ps), 150 of 510 registers over**; 31.1 ps fast | release |
+| cells | about 80,000; the flow stops above 110,000 | 99,451 standard cells and 15 macros at LANES = 2 (157,000 cells at 4 before the reductions) | release |
+| throughput | LANES/4 REs a cycle (500 estimates per kcycle at LANES = 2) | 500.0 (1000.00 at LANES = 4 on the frozen RTL) | release |
+| latency | last RE in to first estimate out at most 24 cycles | 22 (workload), 24 at most in any run (`selection`) | release |
+| testbench | every run passes, on RTL and netlists | 16 of 16 bench items on the RTL; every gate-level run passes from three random starts and all ones | release |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | release |
+| mutants | 85% of all, 70% of control logic | 28 of 30 (93.3%), 16 of 20 (80.0%) | release |
+| routing | signals on M1 to M7, M8 and M9 for power | no global-route overflow, 0 router violations, 0 unrouted nets | release |
+| DRC and LVS | no class of error beyond a stock block's | DRC 0 violations; LVS 7 of 7 (0 shorts, 0 opens) | release |
+| outline | 3:2, 63% starting utilization | core 276.21 x 184.14 um fixed at the freeze (63.0% then), 62.6% with this netlist; die 52,869 um2, aspect 1.4885 | release |
+| pin order | north: cov, est, re; west: APB and test | met on the placed and final layout | release |
+| SLVT share | at most 25% of cells | 3.6% of the synthesized netlist, and the ECO swapped 25 cells to a faster threshold (19 to SLVT, 6 to LVT) | release |
+| equivalence | routed netlist equal to the RTL | proved | release |
+| crossings | every crossing structured and listed | 7 of 7 | release |
+| slew | Liberty and SDC limits, clock slew at most 60 ps | met at every corner in both modes; clock slew 35.2 ps | release |
+| scan | 16 chains (14 on clk, 2 on pclk), shifted through on the routed netlist | 16 of 16 shifted | release |
+| reset | no control output unknown after reset, four-state | 835 checks pass on the RTL and on the routed netlist | release |
+| idle power | at most 15% of full load (standard cells) | 11.7% (4.83 of 41.42 mW) | release |
+| one-carrier power | at most 40% of full load (standard cells) | 26.7% (11.06 of 41.42 mW) | release |
+| static IR drop, sign-off | at most 2.4% at the workload's power | 1.30% VDD, 1.47% VSS | release |
+| static IR drop, three runs | at most 3% a rail at 1.25 times each run's power | 1.54% full load, 1.42% one carrier, 1.39% idle (worst rail, VSS) | release |
 
 ## Status
 
-Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair with hold buffers on branches, global and detailed routing, the timing ECO, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts; the record file runs/signoff.csv, written by a `--record` run of the bench, size, placement, routing, power, slack, ir, constrained, exceptions and goals checks on the int-4 layout, all of which passed. The CI dry run (`.ci/run`) of `0e53f02` on a clean clone, with an empty HOME, is the last check made before landing.
+Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair with hold buffers on branches, global routing without overflow, detailed routing, the timing ECO with one-step threshold swaps, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts; the record file runs/signoff.csv, which the release run's record check found within its tolerance. The CI dry run (`.ci/run`) of `21780d2` on a clean clone, with an empty HOME, passed in 37 minutes.
 
 Open:
 
-- the flow's timing misses setup by 13.2 ps at the slow corner on one path of the first pass, from an operand register to `u_acorr.u_sum.product[122]` (`flow_setup_slack` in `signoff/pending`). The product registers hang on copies of the new row gate, which drive them directly, while the operands sit one leaf buffer below copies of the product gate, so the capture clock leads by about 80 ps, and the endpoint carries two hold buffers for the full adders' negative fast-corner arcs. Sign-off's own extraction finds the path met (+9.5 ps is its worst setup). One attempt (hold buffers on branches, runs/overflow-hold.rst and runs/gated-layout.rst) took it from -22.8 to -13.2 ps;
-- global routing leaves one track of overflow on each of two gcell edges of the gated netlist, which the detailed router clears (`flow_global_overflow`); the same floorplan gives the frozen netlist none;
-- `make signoff` has not run on this commit. DRC, LVS, gate-level simulation, crossings, scan shift and the rest were last run on the frozen layout;
-- weaknesses found: the tracker's rings rely on symbol spacing (5 cycles of margin at LANES = 4) rather than an interlock, and the front end reads the sequencer's match in place on a timing argument; both are covered by assertions or runs, not by proof. The gating change rests on each unit's assertion that every input event follows a cycle with its root enable high, and on port checksums equal to those of the same RTL with every root gate forced open, not on a sequential equivalence proof. The equivalence proof in CI reads the routed netlist with the clock-gate copies merged back, a step that its script checks on the copies' structure, so a repair that builds one copy's enable from other cells stops it (seen once on the frozen netlist, runs/overflow-hold.rst). Six mutants survive the benches; each changes nothing at the ports of the design as built, for the reasons in doc/design_review.rst. The FIFO register file's Liberty view draws about 8 mW, far above the specification's 1.2 mW for IR, and the sign-off drop uses the Liberty figure. The full-load power is taken over a steady-state window of 30,000 cycles. The power run was made on int-1, whose flow differs from int-4's in the floorplan screens, FIFO grid and hold repair. The `selection` run reaches the latency limit of 24 exactly.
+- port skew (`chest:clocks:port_skew/*` in signoff/pending). The repair stage gives the output data gate a late clock, because `est_ready` reaches its enable through the 300 ps budget and the gate's DC cell asks 86 ps of setup, and that delays the `est_*` registers by about 56 ps. The plain ICG cell for that gate closes the enable path with +31.2 ps and keeps the registers in line, but the layout of that trial missed setup by 30.1 ps on a first-pass product register, so it was not taken (runs/make-signoff-4.rst);
+- the first pass's product registers: their copies of the row gate clock them ahead of their operands at the slow corner, and their short and long paths share the adders and the hold buffers. The ECO closes them in the release layout (+5.8 ps), but a change elsewhere in the layout can leave them 30 ps short (runs/gated-layout.rst, runs/make-signoff-4.rst). Moving the product registers onto the product gate, or giving the row gate's copies the leaf level of the product gate's, is the fix at the cause, and neither is done;
+- weaknesses found: the tracker's rings rely on symbol spacing (5 cycles of margin at LANES = 4) rather than an interlock, and the front end reads the sequencer's match in place on a timing argument; both are covered by assertions or runs, not by proof. The gating change rests on each unit's assertion that every input event follows a cycle with its root enable high, and on port checksums equal to those of the same RTL with every root gate forced open, not on a sequential equivalence proof. The equivalence proof in CI reads the routed netlist with the clock-gate copies merged back, a step that its script checks on the copies' structure, so a repair that builds one copy's enable from other cells stops it (seen once on the frozen netlist, runs/overflow-hold.rst). Six mutants survive the benches; each changes nothing at the ports of the design as built, for the reasons in doc/design_review.rst. The FIFO register file's Liberty view draws about 8 mW, far above the specification's 1.2 mW for IR, and the sign-off drop uses the Liberty figure. The full-load power is taken over a steady-state window of 30,000 cycles. The `selection` run reaches the latency limit of 24 exactly. The global route counts overflow against a reserve of 15% on M5 to M7 and a quarter on M2 to M4; the last two edges that it cleared were over the earlier flat reserve of a quarter but not over the tracks.
 
 ## Using the repository
 
