@@ -52,7 +52,7 @@ Every figure is from the `make signoff` run of release 1.0 (`21780d2`), unless t
 
 ## Status
 
-Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair with hold buffers on branches, global routing without overflow, detailed routing, the timing ECO with one-step threshold swaps, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts; the record file runs/signoff.csv, which the release run's record check found within its tolerance. The CI dry run (`.ci/run`) of `21780d2` on a clean clone, with an empty HOME, passed in 37 minutes.
+Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair with hold buffers on branches, global routing without overflow, detailed routing, the timing ECO with one-step threshold swaps, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts; the record file runs/signoff.csv, which the release run's record check found within its tolerance. The CI dry run (`.ci/run`) on a clean clone with an empty HOME passed for `21780d2` in 37 minutes and for `18955c9`, which adds the release documents and the port skew row, in 31 minutes.
 
 Open:
 
