@@ -53,6 +53,7 @@ CTS_OUT = $(FLOW_BUILD)/cts
 REPAIR_OUT = $(FLOW_BUILD)/repair
 GLOBAL_ROUTE_OUT = $(FLOW_BUILD)/global_route
 ROUTE_OUT = $(FLOW_BUILD)/route
+ECO_CLOCK_OUT = $(FLOW_BUILD)/eco_clock
 ECO_OUT = $(FLOW_BUILD)/eco
 FINAL_OUT = $(FLOW_BUILD)/final
 VIEWS_OUT = $(FLOW_BUILD)/views
@@ -70,7 +71,7 @@ KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS = slow typical fast
 
-.PHONY: bumps synth floorplan place cts repair global_route route eco final gds views layout handoff \
+.PHONY: bumps synth floorplan place cts repair global_route route eco_clock eco final gds views layout handoff \
     check_floorplan check_layout check_floorplan_faults check_views check_views_faults layout_picture flow_force
 
 synth: $(SYNTH_OUT)/chest.v
@@ -80,6 +81,7 @@ cts: $(CTS_OUT)/chest.odb
 repair: $(REPAIR_OUT)/chest.odb
 global_route: $(GLOBAL_ROUTE_OUT)/chest.odb
 route: $(ROUTE_OUT)/chest.odb
+eco_clock: $(ECO_CLOCK_OUT)/chest.odb
 eco: $(ECO_OUT)/chest.odb
 final: $(FINAL_OUT)/chest.odb
 gds: $(FINAL_OUT)/chest.gds
@@ -177,13 +179,22 @@ $(ROUTE_OUT)/chest.odb: $(ROUTE_OUT)/inputs.sha
 	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_OUT)/chest.odb \
 	    $(PNR_RUN) $(FLOW_DIR)/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }
 
+# clock ECO on the routed database: the output data gate, routed again
+$(ECO_CLOCK_OUT)/inputs.sha: $(ROUTE_OUT)/chest.odb flow_force
+	$(call write_stamp,$(ROUTE_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/eco_clock.tcl,$(PLATFORM_DIR) $(MACRO_LIBS) $(LAYOUT_DONT_USE))
+
+$(ECO_CLOCK_OUT)/chest.odb: $(ECO_CLOCK_OUT)/inputs.sha
+	@rm -f $@
+	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) ROUTE_DB=$(ROUTE_OUT)/chest.odb \
+	    $(PNR_RUN) $(FLOW_DIR)/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || { tail -20 $(@D)/eco_clock.log; rm -f $@; exit 1; }
+
 # timing ECO on the routed database: threshold swaps only, so no new routes
-$(ECO_OUT)/inputs.sha: $(ROUTE_OUT)/chest.odb flow_force
-	$(call write_stamp,$(ROUTE_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/eco.tcl,$(PLATFORM_DIR) $(MACRO_LIBS))
+$(ECO_OUT)/inputs.sha: $(ECO_CLOCK_OUT)/chest.odb flow_force
+	$(call write_stamp,$(ECO_CLOCK_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/eco.tcl,$(PLATFORM_DIR) $(MACRO_LIBS))
 
 $(ECO_OUT)/chest.odb: $(ECO_OUT)/inputs.sha
 	@rm -f $@
-	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) ROUTE_DB=$(ROUTE_OUT)/chest.odb \
+	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) ROUTE_DB=$(ECO_CLOCK_OUT)/chest.odb \
 	    $(PNR_RUN) $(FLOW_DIR)/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
 
 $(FINAL_OUT)/inputs.sha: $(ECO_OUT)/chest.odb flow_force

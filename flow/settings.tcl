@@ -74,6 +74,10 @@ set setup_margin 0
 set hold_margin 0
 set eco_setup_margin 5
 
+# The clock ECO mends hold on the extracted routes, which read within about
+# 1 ps of sign-off's at the fast corner, so a small margin is kept there.
+set eco_hold_margin 3
+
 # Hold buffers go first onto branches with setup slack (flow/hold.tcl). A
 # BUFx2 adds about 13 ps at the fast corner and 28 ps at the slow one, and a
 # branch takes at most four of them.
