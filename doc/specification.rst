@@ -475,6 +475,8 @@ After the tree the clock pins of the output data gate and its copies get a buffe
 
 Hold is repaired twice, each time with the slow corner (SS views) and the fast corner (FF views) loaded in one session. The first repair follows the tree and works on placement estimates, after setup repair, so that hold buffers do not land on paths that setup repair then rebuilds. The second works on the global routes, which time closer to the extracted layout, and the nets that it touches are routed again. The first keeps no margin beyond the 8 ps hold uncertainty, since a margin there doubled the hold buffers and put some on the first pass's slowest paths. The second keeps 5 ps, because detailed routing took up to 9.5 ps of fast-corner hold after it. The fast corner is the one that binds. The macros have one typical view with a 50 ps hold requirement on every input, which therefore applies at both corners. The pin channels between facing columns are soft placement blockages, so they stay open for pin access and for repair cells such as the hold buffers of macro inputs.
 
+A clock ECO on the routed database takes those late buffers of the output data gate out again and gives the gate and its copy the plain ICG cell of about the same drive. The DC cell that the tree builder picks asks about 86 ps of enable setup, the plain cell about 41 ps, so the enable meets ``est_ready``'s budget without the late clock, and the ``est_*`` registers behind the gate reach their clock with the other port registers (port skew limit 5% of the period). The change is made after routing, in place, because any change before placement moves the whole layout, and the first pass's product registers close only in some layouts (runs/eco-clock.rst). The plain cell is narrower than the DC cell, so it stays where it stands. The registers behind the gate launch about 56 ps earlier, which a few short scan paths out of them cannot give up: each end left under 3 ps of hold gets a BUFx2 at its pin, placed with every other cell locked, and the changed nets are routed again.
+
 A last timing ECO works on the routed database after extraction. It takes the paths that still miss setup at the slow corner, or meet it by less than 5 ps, worst first, and swaps their cells one at a time, the slowest stage first, one threshold step each (RVT to LVT, LVT to SLVT). After each swap it times the hold paths through that cell at the fast corner and takes the swap back if one of them misses, and that cell is not tried again. A path is left once it has 5 ps of setup slack. Synchronizers, clock gates and macros are left as they are. The faster cells have the same footprint and pins, so no route changes. The paths that reach this stage are mostly the first pass's adder rows, whose full adders have negative arc delays at the fast corner and so carry hold buffers that cost 28 to 41 ps each at the slow corner. One swap at a time matters there, because a path's hold buffers and its adders lie on the same short path: swapping the buffers alone keeps hold, while swapping the adders as well breaks it.
 
 Timing views of the block are written in one session for each corner, because with several corners loaded the fast view takes the slow corner's clock-to-output delays, which would hide hold misses at the chip level.
