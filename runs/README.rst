@@ -466,7 +466,7 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,376
      - `gated-layout <gated-layout.rst>`_
-   * - make signoff of 21780d2 (release 1.0), the int-7 flow from a clean clone, the sign-off command and every project script
+   * - make signoff of 21780d2 (release candidate), the int-7 flow from a clean clone, the sign-off command and every project script
      - 21780d2
      - sign-off (FAIL: clocks, port skew 62.7 ps against 33.9)
      - +5.8 flow, +10.0 sign-off
@@ -486,3 +486,33 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,331
      - `make-signoff-4 <make-signoff-4.rst>`_
+   * - eco-clock-1, the clock ECO stage on the route database of the 21780d2 run
+     - working tree after 6da50b3
+     - clock ECO (before the threshold ECO)
+     - -13.8 (as before the stage)
+     - -0.024
+     - +3.3 (fast)
+     - none
+     - 0
+     - -
+     - `eco-clock <eco-clock.rst>`_
+   * - make signoff of d5ea823, the int-7 flow with the clock ECO, stopped after the clocks check
+     - d5ea823
+     - sign-off (18 checks passed; clocks failed only on the stale port skew row of signoff/pending)
+     - +5.8 flow, +10.0 sign-off
+     - 0
+     - +3.3 (fast, flow)
+     - none
+     - 0
+     - 35,375
+     - `make-signoff-5 <make-signoff-5.rst>`_
+   * - make signoff of c8e53f8 (release 1.0), the same flow with signoff/pending empty
+     - c8e53f8
+     - sign-off (SIGNOFF PASS, 30 passed) and every project script
+     - +5.8 flow, +10.0 sign-off
+     - 0
+     - +2.5 (fast, sign-off)
+     - none
+     - 0
+     - 35,375
+     - `make-signoff-5 <make-signoff-5.rst>`_

@@ -40,3 +40,29 @@ The threshold ECO after it made the same 25 swaps as in the release run.
    * - cells added and removed
      - none
      - 6 BUFx2 added, 4 BUFx2 removed, 2 gates swapped
+
+Sign-off
+--------
+
+The make signoff run of ``d5ea823`` was stopped once its clocks check had found the ``est_*`` registers within the limit and failed only on the now empty pending row. The run of ``c8e53f8``, with the row removed, ended in ``SIGNOFF PASS`` (runs/make-signoff-5.rst)::
+
+   port_skew/func/SS/clk: 0.015078 ns (at most 0.033895), u_out.est_data[85]$_DFF_P_/CLK at 0.5037, mean 0.4886;
+        0 of 510 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - release candidate, 21780d2
+     - release 1.0, c8e53f8
+   * - port skew of clk, slow / typical / fast
+     - 62.7 / 42.3 / 31.1 ps, 150 registers over
+     - 15.1 / 10.3 / 8.6 ps, none over
+   * - setup, func, slow / typical / fast
+     - +10.0 / +120.5 / +170.8 ps
+     - +10.0 / +114.0 / +167.9 ps
+   * - hold, fast
+     - +1.9 ps
+     - +2.5 ps
+
+At the typical and fast corners the worst setup path is now ``est_ready`` into the copied gate's enable. The stage repairs hold with the flow's extraction at its two corners, so its 3 ps margin is all that it keeps for the difference to sign-off's extraction. The product-register ends that made the change before placement fail were not touched, and stay as fragile as in the release candidate.
