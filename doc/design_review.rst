@@ -327,9 +327,9 @@ These items came from the complete sign-off run of the frozen layout and the pow
      - runs/gated-layout.rst (int-4, int-6, int-7), runs/make-signoff-4.rst
    * - With the root gate of the output stage closing between REs, the enable of the output data gate, which ``est_ready`` reaches through its 300 ps budget, missed the gate's setup by 7.3 ps.
      - serious
-     - The clock pins of that gate and its copies get a buffer of their own after the tree, as the SNR result registers already do.
-     - runs/gated-layout.rst (int-3, int-4)
+     - The clock pins of that gate and its copies get a buffer of their own after the tree, as the SNR result registers already do. After routing, the clock ECO replaces that late clock with the plain gate cell (next row).
+     - runs/gated-layout.rst (int-3, int-4), runs/eco-clock.rst
    * - The late clock on the output data gate delays the ``est_*`` output registers by about 56 ps, so in the make signoff run of ``21780d2`` they reach their clock 62.7 ps after the mean port register arrival at the slow corner, against a port skew limit of 33.9 ps.
      - serious
-     - Not yet fixed. The plain ICG cell for the gate (41 ps of enable setup instead of 86) closes the enable path without a late clock and keeps the registers in line, but the layout of that trial missed setup on a first-pass product register, whose ends close only by chance until the product registers' clocking is changed.
-     - runs/make-signoff-4.rst; ``chest:clocks:port_skew/*`` in signoff/pending
+     - A clock ECO on the routed database takes the late buffers out and gives the gate and its copy the plain ICG cell (41 ps of enable setup instead of 86), which is narrower and stays in place, so only its nets are routed again. Six scan ends out of the earlier registers get one hold buffer each. The same change made before placement (trial skew-1) moved the whole layout and left a first-pass product register 30.1 ps short, which the ECO avoids. In the make signoff run of ``d5ea823`` nothing failed under the port skew row any more, and the row was removed.
+     - runs/eco-clock.rst, runs/make-signoff-5.rst
