@@ -44,7 +44,7 @@ early: $(PLACED_DEF)
 
 # The flow at full size through detailed routing and its views, the checks of
 # the placed and the final layout, and the proof of the flow's last netlist.
-# Negative slack passes only where signoff/pending lists it.
+# Negative slack passes only where tb/pending lists it.
 ci-flow:
 	$(MAKE) --no-print-directory place check_floorplan early
 	$(MAKE) --no-print-directory views check_layout check-slack

@@ -159,13 +159,13 @@ $(REPAIR_OUT)/chest.odb: $(REPAIR_OUT)/inputs.sha
 
 # The congestion picture is drawn from the guides even when overflow stops the stage.
 $(GLOBAL_ROUTE_OUT)/inputs.sha: $(REPAIR_OUT)/chest.odb flow_force
-	$(call write_stamp,$(REPAIR_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/hold.tcl scripts/congestion_map.py signoff/pending,$(PLATFORM_DIR) $(MACRO_LIBS) $(LAYOUT_DONT_USE))
+	$(call write_stamp,$(REPAIR_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/hold.tcl scripts/congestion_map.py tb/pending,$(PLATFORM_DIR) $(MACRO_LIBS) $(LAYOUT_DONT_USE))
 
 $(GLOBAL_ROUTE_OUT)/chest.odb: $(GLOBAL_ROUTE_OUT)/inputs.sha
 	@rm -f $@
 	status=0; \
 	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) REPAIR_DB=$(REPAIR_OUT)/chest.odb \
-	    OVERFLOW_LISTED=$$(grep -c '^flow_global_overflow ' signoff/pending || true) \
+	    OVERFLOW_LISTED=$$(grep -c '^flow_global_overflow ' tb/pending || true) \
 	    $(PNR_RUN) $(FLOW_DIR)/global_route.tcl > $(@D)/global_route.log 2>&1 || status=1; \
 	$(PYTHON) scripts/congestion_map.py --def $(@D)/chest.def --guide $(@D)/chest.guide --congestion $(@D)/congestion.rpt --tech-lef $(TECH_LEF) \
 	    --macro-lef $(MACRO_LEFS) --layers M2-M7 --png $(@D)/congestion.png --report $(@D)/congestion.txt || status=1; \

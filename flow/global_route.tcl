@@ -66,7 +66,7 @@ if {$failed} {
 }
 close $overflow
 puts "global_route.tcl: overflow $tracks tracks on $places gcell edges"
-# Overflow stops the flow unless signoff/pending lists it as an open item, in
+# Overflow stops the flow unless tb/pending lists it as an open item, in
 # which case the detailed router's own violation count decides.
 set listed [expr {[info exists ::env(OVERFLOW_LISTED)] && $::env(OVERFLOW_LISTED) > 0}]
 if {$failed || ($tracks > 0 && !$listed)} {
@@ -75,10 +75,10 @@ if {$failed || ($tracks > 0 && !$listed)} {
     error "global_route.tcl: overflow $tracks tracks on $places gcell edges"
 }
 if {$tracks > 0} {
-    puts "global_route.tcl: overflow of $tracks tracks listed in signoff/pending, routing goes on"
+    puts "global_route.tcl: overflow of $tracks tracks listed in tb/pending, routing goes on"
 }
 if {$tracks == 0 && $listed} {
-    error "global_route.tcl: no overflow left under the row flow_global_overflow of signoff/pending: remove the row"
+    error "global_route.tcl: no overflow left under the row flow_global_overflow of tb/pending: remove the row"
 }
 
 estimate_parasitics -global_routing

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on negative setup or hold slack of the routed design unless signoff/pending lists it.
+"""Fail on negative setup or hold slack of the routed design unless tb/pending lists it.
 
 Setup is read from the slow corner's timing report and hold from every corner's,
 each written by a run of its own on the extracted parasitics.
@@ -39,7 +39,7 @@ def pending_keys(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder with timing_slow.txt, timing_typical.txt, timing_fast.txt")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     arguments = parser.parse_args()
 
     views = pathlib.Path(arguments.views)
@@ -53,15 +53,15 @@ def main():
     failed = False
     for key in ("flow_setup_slack", "flow_hold_slack"):
         if key in pending and all(slack >= 0 for name, what, slack in checks if name == key):
-            print("FAIL  nothing fails under the row %s of signoff/pending: remove the row" % key)
+            print("FAIL  nothing fails under the row %s of tb/pending: remove the row" % key)
             failed = True
     for key, what, slack in checks:
         if slack >= 0:
             print("PASS  %s: worst slack %.1f ps" % (what, slack))
         elif key in pending:
-            print("OPEN  %s: worst slack %.1f ps, listed in signoff/pending as %s" % (what, slack, key))
+            print("OPEN  %s: worst slack %.1f ps, listed in tb/pending as %s" % (what, slack, key))
         else:
-            print("FAIL  %s: worst slack %.1f ps, not listed in signoff/pending" % (what, slack))
+            print("FAIL  %s: worst slack %.1f ps, not listed in tb/pending" % (what, slack))
             failed = True
     return 1 if failed else 0
 

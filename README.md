@@ -52,7 +52,7 @@ Every figure is from the `make signoff` run of release 1.0 (`c8e53f8`, runs/make
 
 ## Status
 
-Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair with hold buffers on branches, global routing without overflow, detailed routing, the clock ECO for the output data gate, the timing ECO with one-step threshold swaps, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts; the record file runs/signoff.csv, which the release run's record check found within its tolerance; signoff/pending, which is empty. The CI dry run (`.ci/run`) on a clean clone with an empty HOME passed for `d5ea823` in 33 minutes and for `c8e53f8` in 28 minutes.
+Closed: the specification, interface and design review table (doc/); the reference model and the twelve generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the testbench, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement, clock tree with gate copies, repair with hold buffers on branches, global routing without overflow, detailed routing, the clock ECO for the output data gate, the timing ECO with one-step threshold swaps, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts; the record file runs/signoff.csv, which the release run's record check found within its tolerance; tb/pending, which is empty. The CI dry run (`.ci/run`) on a clean clone with an empty HOME passed for `d5ea823` in 33 minutes and for `c8e53f8` in 28 minutes.
 
 Open:
 
@@ -65,7 +65,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model self-test; the sign-off command's lock, design, bench, mutants and coverage checks; the flow at full size through detailed routing, the clock and timing ECOs and the hand-off views; the early constraint check on the placed DEF; the floorplan check on the placed and final layouts; the slack check, which fails on negative slack that signoff/pending does not list; and the equivalence proof of the views' netlist against the RTL. `make layout` builds the GDS and views, `make power` measures the power ratios and IR drop on the routed netlist and writes the power hand-off reports (by group and unit, ratios, drops and drop maps) into build/handoff/power (`POWER_SAIF=DIR` reuses earlier activity files), and `make signoff` rebuilds everything and runs the whole sign-off and the project's own checks. `make handoff` builds the hand-off set for chip integration in build/handoff (routed database, DEF, GDS, LEF, Liberty and SPEF at three corners, netlists with and without supplies, SDC of both modes, pin order), checks that its views agree and writes its manifest (doc/integration.rst). `make cases` regenerates the testbench cases from the model.
+It runs the model self-test; the sign-off command's lock, design, bench, mutants and coverage checks; the flow at full size through detailed routing, the clock and timing ECOs and the hand-off views; the early constraint check on the placed DEF; the floorplan check on the placed and final layouts; the slack check, which fails on negative slack that tb/pending does not list; and the equivalence proof of the views' netlist against the RTL. `make layout` builds the GDS and views, `make power` measures the power ratios and IR drop on the routed netlist and writes the power hand-off reports (by group and unit, ratios, drops and drop maps) into build/handoff/power (`POWER_SAIF=DIR` reuses earlier activity files), and `make signoff` rebuilds everything and runs the whole sign-off and the project's own checks. `make handoff` builds the hand-off set for chip integration in build/handoff (routed database, DEF, GDS, LEF, Liberty and SPEF at three corners, netlists with and without supplies, SDC of both modes, pin order), checks that its views agree and writes its manifest (doc/integration.rst). `make cases` regenerates the testbench cases from the model.
 
 Required tools: the installed `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`, together with OpenROAD, Yosys, KLayout's Python module, Verilator, Python 3 with NumPy and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `build/` holds every result and is never committed.
 
