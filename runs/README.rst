@@ -516,3 +516,93 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,375
      - `make-signoff-5 <make-signoff-5.rst>`_
+   * - r1, rows on the product gate with the release 1.0 flow
+     - 5bc60b0 RTL, 7f5ca87 flow
+     - views
+     - -22.4
+     - -0.032
+     - +2.3 (fast)
+     - none
+     - 0
+     - 35,790
+     - `first-pass-clock <first-pass-clock.rst>`_
+   * - f1, release 1.0 RTL with the new flow (placement repair, plain gates behind ports, hold ECO), 7 threads
+     - 7f5ca87 RTL, working tree flow
+     - views
+     - -21.4
+     - -0.055
+     - +1.4 (two corners loaded)
+     - none
+     - 0
+     - 35,481
+     - `first-pass-clock <first-pass-clock.rst>`_
+   * - r2a, r1 with the new flow, plain cell for the output data gate only
+     - working tree after 5bc60b0
+     - global route, stopped by 1 track of overflow after 1,600 hold buffers
+     - +9.2 (repair)
+     - 0
+     - +0.4 (repair)
+     - 1 track on 1 edge
+     - -
+     - -
+     - `first-pass-clock <first-pass-clock.rst>`_
+   * - r2, rows on the product gate with the new flow
+     - 6031987
+     - views, and sign-off slack, clocks and electrical
+     - +10.2 flow, +21.8 sign-off
+     - 0
+     - +5.8 flow, +1.8 sign-off (fast)
+     - none
+     - 0
+     - 35,461
+     - `first-pass-clock <first-pass-clock.rst>`_
+   * - r2 variant fifo_west, west FIFO macro one site west
+     - 6031987
+     - views
+     - -2.1
+     - -0.004
+     - -1.8 (fast)
+     - none
+     - 0
+     - -
+     - `first-pass-clock <first-pass-clock.rst>`_
+   * - r2 variant state_channel, state macro keep-out one site wider
+     - 6031987
+     - views
+     - +6.7
+     - 0
+     - +1.5 (fast)
+     - none
+     - 0
+     - -
+     - `first-pass-clock <first-pass-clock.rst>`_
+   * - r4, r2 with the port buffers restored and the hold ECO's port margin (the release 1.1 flow)
+     - 5bc4a1c
+     - views, and the sign-off slack check with --record
+     - +17.6 flow, +22.5 sign-off
+     - 0
+     - +6.2 flow, +6.0 sign-off (fast)
+     - none
+     - 0
+     - -
+     - `first-pass-clock <first-pass-clock.rst>`_
+   * - r4 variant fifo_west
+     - 5bc4a1c
+     - views
+     - -4.3
+     - -0.007
+     - -0.6 (fast)
+     - none
+     - 0
+     - -
+     - `first-pass-clock <first-pass-clock.rst>`_
+   * - r4 variant state_channel
+     - 5bc4a1c
+     - views
+     - +10.3
+     - 0
+     - +5.1 (fast)
+     - none
+     - 0
+     - -
+     - `first-pass-clock <first-pass-clock.rst>`_
