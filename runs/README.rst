@@ -584,7 +584,7 @@ One row a run that decided something. Figures come from the run's own reports; a
      - +6.2 flow, +6.0 sign-off (fast)
      - none
      - 0
-     - -
+     - 35,463
      - `first-pass-clock <first-pass-clock.rst>`_
    * - r4 variant fifo_west
      - 5bc4a1c
@@ -606,3 +606,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - -
      - `first-pass-clock <first-pass-clock.rst>`_
+   * - make signoff of b42006e, the r4 flow with the candidate's record file renewed for slack only
+     - b42006e
+     - sign-off (SIGNOFF FAIL: 29 passed, record failed on excepted_endpoints) and the project's scripts
+     - +17.6 flow, +22.5 sign-off
+     - 0
+     - +6.0 (fast, sign-off)
+     - none
+     - 0
+     - 35,463
+     - `make-signoff-6 <make-signoff-6.rst>`_
