@@ -576,7 +576,7 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - -
      - `first-pass-clock <first-pass-clock.rst>`_
-   * - r4, r2 with the port buffers restored and the hold ECO's port margin (the release 1.1 flow)
+   * - r4, r2 with the port buffers restored and the hold ECO's port margin (the candidate's flow)
      - 5bc4a1c
      - views, and the sign-off slack check with --record
      - +17.6 flow, +22.5 sign-off
