@@ -74,9 +74,9 @@ Required tools: the installed `signoff` command, which is the project's sign-off
 | doc/ | specification, interface, design review, integration notes |
 | rtl/, macros/ | the RTL and the behavioural models of the four macros |
 | model/, tests/ | reference model, case generator and cases |
-| tb/ | testbench |
+| tb/ | testbench and its runs, held as locked with the cases, and the list of open items (tb/pending) |
 | constraints/, flow/ | constraints by mode and the layout scripts |
 | scripts/ | the project's own checks and measurements |
-| signoff/ | sign-off configuration, locked limits and the list of open items |
+| signoff/ | sign-off configuration and locked limits |
 | runs/ | run table and records |
 | tools/ | tool commands, synthesis script and versions |
