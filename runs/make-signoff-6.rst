@@ -62,3 +62,35 @@ The record file had been renewed for the new layout's setup and hold slack only 
 Setup at the slow corner gained 12.5 ps and hold at the fast corner 3.5 ps, with no threshold swap where release 1.0 needed 25. The static drop rose by 0.4 points, and its worst node moved from the clock leaf buffer beside lane 0's coefficient stack to a cell at (96.0, 141.2) um in the middle band. Why the drop rose there was not looked into. The synthesized netlist grew by 1,190 cells and its SLVT share from 3.6% to 5.2% of cells, from synthesis alone: the change to the RTL is one gate fewer and a wider enable, and the two syntheses differ by more than that everywhere, as their compressor paths did (runs/first-pass-clock.rst).
 
 The mutant figures equal release 1.0's. The command's proofs of mutants are time-bounded, so a mutant can be set aside in one run and survive in another: a repeat of release 1.0's ``make signoff`` from a clean checkout gave 17 of 20 control mutants (85.0%) against its recorded 16 of 20.
+
+Project's checks
+----------------
+
+Every script after the sign-off command that finished passed: the floorplan check on the placed and final layout, the slack check (setup +17.6 ps slow, hold +16.7, +9.7 and +6.2 ps), the equivalence proof of the views' netlist (``Verdict: EQUIVALENT``), the four-state reset simulation on the RTL and on the routed netlist (835 checks each) and the scan shift (16 chains). The power script measured the three runs on the routed netlist at the typical corner::
+
+   # scenario total_mw macro_mw standard_cell_mw
+   workload 111.8968 69.4016 42.4952
+   one_carrier 80.9072 69.3935 11.5137
+   idle 74.4650 69.3918 5.0731
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard cells, release 1.0 (mW)
+     - standard cells, candidate (mW)
+     - ratio, candidate (bound)
+   * - full load
+     - 41.40
+     - 42.50
+     - 1
+   * - one carrier
+     - 11.06
+     - 11.51
+     - 0.271 (at most 0.40)
+   * - idle
+     - 4.83
+     - 5.07
+     - 0.119 (at most 0.15)
+
+Both ratios hold, each a little above release 1.0's (0.267 and 0.117). Standard-cell power rose by 1.1 mW at full load, about what the 1,190 extra cells and the product gate that now stays open every cycle at full load can explain, which was not broken down further. The drop of the three scenarios at 1.25 times their power was still being computed when these records were written, so it is not given here, and the hand-off set was not built for the candidate.
