@@ -66,7 +66,7 @@ The mutant figures equal release 1.0's. The command's proofs of mutants are time
 Project's checks
 ----------------
 
-Every script after the sign-off command that finished passed: the floorplan check on the placed and final layout, the slack check (setup +17.6 ps slow, hold +16.7, +9.7 and +6.2 ps), the equivalence proof of the views' netlist (``Verdict: EQUIVALENT``), the four-state reset simulation on the RTL and on the routed netlist (835 checks each) and the scan shift (16 chains). The power script measured the three runs on the routed netlist at the typical corner::
+Every script after the sign-off command passed: the floorplan check on the placed and final layout, the slack check (setup +17.6 ps slow, hold +16.7, +9.7 and +6.2 ps), the equivalence proof of the views' netlist (``Verdict: EQUIVALENT``), the four-state reset simulation on the RTL and on the routed netlist (835 checks each) and the scan shift (16 chains). The power script measured the three runs on the routed netlist at the typical corner::
 
    # scenario total_mw macro_mw standard_cell_mw
    workload 111.8968 69.4016 42.4952
@@ -93,4 +93,12 @@ Every script after the sign-off command that finished passed: the floorplan chec
      - 5.07
      - 0.119 (at most 0.15)
 
-Both ratios hold, each a little above release 1.0's (0.267 and 0.117). Standard-cell power rose by 1.1 mW at full load, about what the 1,190 extra cells and the product gate that now stays open every cycle at full load can explain, which was not broken down further. The drop of the three scenarios at 1.25 times their power was still being computed when these records were written, so it is not given here, and the hand-off set was not built for the candidate.
+Both ratios hold, each a little above release 1.0's (0.267 and 0.117). Standard-cell power rose by 1.1 mW at full load, about what the 1,190 extra cells and the product gate that now stays open every cycle at full load can explain, which was not broken down further. The drop of each scenario at 1.25 times its power stays as in release 1.0 (1.54% at most, against 3%)::
+
+   # run b42006e, drops at 1.25 times each run's power, supply 0.7 V
+   workload VDD 10.527 1.504 95.985 141.210 _115170_
+   workload VSS 10.776 1.539 54.594 85.860 clkbuf_leaf_207_clk
+   one_carrier VSS 9.889 1.413 54.594 85.860 clkbuf_leaf_207_clk
+   idle VSS 9.695 1.385 54.594 85.860 clkbuf_leaf_207_clk
+
+The power script passed its ratio, drop and hand-off report checks, and ``make signoff`` ended with status 1 for the sign-off command's verdict alone. The hand-off set was not built for the candidate.

@@ -56,7 +56,7 @@ Closed: the specification, interface and design review table (doc/); the referen
 
 Open:
 
-- the first pass's product registers close with little margin in release 1.0. Their operands and they themselves hang on different copies of the first pass's root gate, so about 200 ps of each clock path is not shared and the 5% OCV takes its share of setup, and their short and long paths share the adders and the hold buffers. The timing ECO closes them in this layout (+5.8 ps in the flow, +10.0 ps worst setup at sign-off, which is elsewhere), but a change before routing can leave them 30 ps short (runs/gated-layout.rst, runs/make-signoff-4.rst). A candidate that fixes this at the cause is recorded in runs/first-pass-clock.rst and runs/make-signoff-6.rst, with the whole change in runs/first-pass-clock.patch: the rows on the product gate, setup repair at placement, the plain gate cell for every gate behind an input port in the tree stage and a hold ECO in place of the clock ECO. Its `make signoff` (`b42006e`) passed 29 checks and every project script that had finished (power ratios 0.271 and 0.119; the three-scenario drop had not finished), with setup +22.5 ps and hold +6.0 ps at sign-off and no threshold swap, and failed only the record check on a stale count of excepted endpoints (17,198 against the recorded 16,878), so it has not landed. Laid out twice more with one small floorplan change each, the candidate's first pass still moved by 13 ps in setup and 8.8 ps in hold, and `cov_ready` into the tracker's beat gate missed by 4.3 ps in one of the layouts, so two causes stay open in any case: the full adders' negative arcs at the fast corner on the shortest compressor paths, and port handshakes inside gate enables;
+- the first pass's product registers close with little margin in release 1.0. Their operands and they themselves hang on different copies of the first pass's root gate, so about 200 ps of each clock path is not shared and the 5% OCV takes its share of setup, and their short and long paths share the adders and the hold buffers. The timing ECO closes them in this layout (+5.8 ps in the flow, +10.0 ps worst setup at sign-off, which is elsewhere), but a change before routing can leave them 30 ps short (runs/gated-layout.rst, runs/make-signoff-4.rst). A candidate that fixes this at the cause is recorded in runs/first-pass-clock.rst and runs/make-signoff-6.rst, with the whole change in runs/first-pass-clock.patch: the rows on the product gate, setup repair at placement, the plain gate cell for every gate behind an input port in the tree stage and a hold ECO in place of the clock ECO. Its `make signoff` (`b42006e`) passed 29 checks and every project script (power ratios 0.271 and 0.119, drop at most 1.54% at 1.25 times each run's power), with setup +22.5 ps and hold +6.0 ps at sign-off and no threshold swap, and failed only the record check on a stale count of excepted endpoints (17,198 against the recorded 16,878), so it has not landed. Laid out twice more with one small floorplan change each, the candidate's first pass still moved by 13 ps in setup and 8.8 ps in hold, and `cov_ready` into the tracker's beat gate missed by 4.3 ps in one of the layouts, so two causes stay open in any case: the full adders' negative arcs at the fast corner on the shortest compressor paths, and port handshakes inside gate enables;
 - weaknesses found: the tracker's rings rely on symbol spacing (5 cycles of margin at LANES = 4) rather than an interlock, and the front end reads the sequencer's match in place on a timing argument; both are covered by assertions or runs, not by proof. The gating change rests on each unit's assertion that every input event follows a cycle with its root enable high, and on port checksums equal to those of the same RTL with every root gate forced open, not on a sequential equivalence proof. The equivalence proof in CI reads the routed netlist with the clock-gate copies merged back, a step that its script checks on the copies' structure, so a repair that builds one copy's enable from other cells stops it (seen once on the frozen netlist, runs/overflow-hold.rst). Six mutants survive the benches; each changes nothing at the ports of the design as built, for the reasons in doc/design_review.rst. The FIFO register file's Liberty view draws about 8 mW, far above the specification's 1.2 mW for IR, and the sign-off drop uses the Liberty figure. The full-load power is taken over a steady-state window of 30,000 cycles. The `selection` run reaches the latency limit of 24 exactly. The global route counts overflow against a reserve of 15% on M5 to M7 and a quarter on M2 to M4; the last two edges that it cleared were over the earlier flat reserve of a quarter but not over the tracks. Fast-corner hold at sign-off is +2.5 ps, on a scan path in the tracker.
 
 ## Using the repository
