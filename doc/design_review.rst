@@ -323,13 +323,47 @@ These items came from the complete sign-off run of the frozen layout and the pow
      - runs/overflow-hold.rst, runs/gated-layout.rst (int-4, int-7)
    * - Setup closed at +0.1 ps only after SLVT swaps, and hold buffers for the first pass's adder rows landed on setup-critical stems (28 to 41 ps each at the slow corner).
      - serious
-     - Hold repair puts its buffers on branches that have setup slack and takes back buffers on late stems (runs/overflow-hold.rst). On the gated netlist the remaining miss (-13.2 ps) came from the row gate's copies, which clock the product registers ahead of the operand registers at the slow corner, so the end needs hold buffers at its input. The ECO now swaps thresholds one step and one cell at a time, taking back only the swap that breaks hold, which keeps the two hold buffers' swaps that the old all-or-nothing take-back lost: setup +5.4 ps with 29 swaps (int-6), +5.8 ps with 25 in the release layout. The cause in the clock tree stays, so these ends still close only where the hold repair before the ECO lands well, and a trial with another change elsewhere left one 30.1 ps short.
-     - runs/gated-layout.rst (int-4, int-6, int-7), runs/make-signoff-4.rst
+     - Hold repair puts its buffers on branches that have setup slack and takes back buffers on late stems (runs/overflow-hold.rst). On the gated netlist the remaining miss (-13.2 ps) came from the row gate's copies, which clock the product registers ahead of the operand registers at the slow corner, so the end needs hold buffers at its input. The ECO now swaps thresholds one step and one cell at a time, taking back only the swap that breaks hold, which keeps the two hold buffers' swaps that the old all-or-nothing take-back lost: setup +5.4 ps with 29 swaps (int-6), +5.8 ps with 25 in the release layout. The cause in the clock tree stayed, so these ends closed only where the hold repair before the ECO landed well, and a trial with another change elsewhere left one 30.1 ps short. Since release 1.1 the rows share the product gate with their operands and setup is repaired at placement with 25 ps in hand: the ends close with no threshold swap, and their clocks meet within a few ps after the tree in each of three layouts of one netlist. Their shortest paths still keep little hold at the fast corner (-0.6 to +8.2 ps over the three layouts), because the full adders' sum arcs are negative there.
+     - runs/gated-layout.rst (int-4, int-6, int-7), runs/make-signoff-4.rst, runs/first-pass-clock.rst
    * - With the root gate of the output stage closing between REs, the enable of the output data gate, which ``est_ready`` reaches through its 300 ps budget, missed the gate's setup by 7.3 ps.
      - serious
-     - The clock pins of that gate and its copies get a buffer of their own after the tree, as the SNR result registers already do. After routing, the clock ECO replaces that late clock with the plain gate cell (next row).
+     - The clock pins of that gate and its copies got a buffer of their own after the tree, and after routing the clock ECO replaced that late clock with the plain gate cell (next row). Since release 1.1 the tree stage gives every gate behind an input port the plain cell at once, and no late clock is added.
      - runs/gated-layout.rst (int-3, int-4), runs/eco-clock.rst
    * - The late clock on the output data gate delays the ``est_*`` output registers by about 56 ps, so in the make signoff run of ``21780d2`` they reach their clock 62.7 ps after the mean port register arrival at the slow corner, against a port skew limit of 33.9 ps.
      - serious
-     - A clock ECO on the routed database takes the late buffers out and gives the gate and its copy the plain ICG cell (41 ps of enable setup instead of 86), which is narrower and stays in place, so only its nets are routed again. Six scan ends out of the earlier registers get one hold buffer each. The same change made before placement (trial skew-1) moved the whole layout and left a first-pass product register 30.1 ps short, which the ECO avoids. In the make signoff run of ``d5ea823`` nothing failed under the port skew row any more, and the row was removed.
-     - runs/eco-clock.rst, runs/make-signoff-5.rst
+     - A clock ECO on the routed database takes the late buffers out and gives the gate and its copy the plain ICG cell (41 ps of enable setup instead of 86), which is narrower and stays in place, so only its nets are routed again. Six scan ends out of the earlier registers get one hold buffer each. The same change made before placement (trial skew-1) moved the whole layout and left a first-pass product register 30.1 ps short, which the ECO avoids. In the make signoff run of ``d5ea823`` nothing failed under the port skew row any more, and the row was removed. The release 1.1 flow makes the same cell choice in the tree stage, so the ECO is gone.
+     - runs/eco-clock.rst, runs/make-signoff-5.rst, runs/first-pass-clock.rst
+
+Shared gate for the first pass's rows
+-------------------------------------
+
+The product registers of the first pass (the two rows of the antenna stage) moved from their own second-level gate onto the product gate, so that the compressor paths start and end on copies of one gate (runs/first-pass-clock.rst). One review had only the requirements and the changed specification. It worked through a pick held in a closed unit, a product added twice or lost, the last pilot of a symbol, the extra loads of the wider enable, scan shift and reset, the latency and the accumulation loop, and found all of them to hold. Its findings were about the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - The new text said that the rows take a value one edge after each load of the products. They load at the same edges, from the products of the previous passed edge, so a check written from that sentence fails at the first edge of the next pilot.
+     - serious
+     - Text corrected: the rows load with the products, and a row that a write pick uses was loaded one cycle after its products because the dot-stage pick opens that edge.
+     - Assertion in ``chest_acorr_sum`` that a write pick sees the rows formed from the products of the cycle before; every bench run
+   * - The shared gate gives both ends the same tree depth only if the builder treats its copies alike, and the text gave no measured figure.
+     - minor
+     - Measured after the tree: launch and capture clocks of the worst product paths within 0.1 ps at the slow corner and 0.8 ps at the fast corner.
+     - runs/first-pass-clock.rst
+   * - The wider enable passes one more edge for a lone pilot and is open every cycle at full load, which the expected power did not say.
+     - minor
+     - Stated in the specification. The power ratios are measured again on the layout.
+     - make power of the release run
+   * - The register read was said to be zero when no product is on the way, while the hazard text said that it keeps stale values.
+     - minor
+     - Text corrected: the read loads zero at every passed edge without a product on the way, because its select is decoded from the phase of that cycle.
+     - Mutants and the bench's sums
+   * - The text gave no order between the deferred clear of the sums and the next symbol's first register read.
+     - minor
+     - None needed in the RTL: a pilot is never taken while a clear is pending or the selection still reads, which the first pass asserts.
+     - Assertion on ``pilot_valid`` in ``chest_acorr``; ``workload`` and ``occasions``

@@ -92,7 +92,7 @@ First pass
 
 The pilot stream from the front end carries a slot number (0 to 2) and a segment-start flag. Per slot the first pass keeps R0, R1, R2 and D in 44-bit registers and the counts n0, n1, n2 in 10 bits. A product engine of eight two-term dot products serves each pilot in three phases (lag 1, lag 2, then power and noise), so it takes a pilot every three cycles. A four-entry queue absorbs the burst of up to four pilots with which the front end's queue drains at a symbol's start. Pilots otherwise come at most one in four cycles, so the engine is idle when the last pilot of a symbol arrives, and that pilot starts its first phase in the cycle it arrives.
 
-The multipliers are Booth recoded from flops loaded a phase ahead. A flop loaded with them tells whether the next phase multiplies the arriving pilot or the operand flops. The operand flops are cleared while the arriving pilot is selected, so the multiplicand select in front of the rows is an OR. The select flop and the OR are kept twice a component, one copy for each half of the digits, so that a multiplicand bit drives eight rows. Each dot leaves its result as four carry-save rows. The next stage compresses the four antennas, together with the register that the product goes to, into two rows, and the stage after that adds both rows and writes the sum back. A quantity and slot is updated at most every third cycle, because each phase produces one quantity, so the register can be read two stages ahead of its write, in the dot stage, into flops that are zero when no product is on the way. The Booth rows carry no sign, because the sign of every row is moved into one constant, so the dot rows are exact without extension. The constant enters the antenna stage at the full 44 bits, which keeps both rows exact modulo 2^44. Only one quantity is produced a cycle, so each of the two components has a single adder, shared by its nine registers through a one-hot select decoded beside the dots. The antenna stage is then a single compressor of 18 rows from flops (16 dot rows, the register read and the constant), six levels deep. The accumulation loop is the 44-bit adder alone, one cycle.
+The multipliers are Booth recoded from flops loaded a phase ahead. A flop loaded with them tells whether the next phase multiplies the arriving pilot or the operand flops. The operand flops are cleared while the arriving pilot is selected, so the multiplicand select in front of the rows is an OR. The select flop and the OR are kept twice a component, one copy for each half of the digits, so that a multiplicand bit drives eight rows. Each dot leaves its result as four carry-save rows. The next stage compresses the four antennas, together with the register that the product goes to, into two rows, and the stage after that adds both rows and writes the sum back. A quantity and slot is updated at most every third cycle, because each phase produces one quantity, so the register can be read two stages ahead of its write, in the dot stage, into flops that load zero at every edge that the product gate passes without a product on the way. The Booth rows carry no sign, because the sign of every row is moved into one constant, so the dot rows are exact without extension. The constant enters the antenna stage at the full 44 bits, which keeps both rows exact modulo 2^44. Only one quantity is produced a cycle, so each of the two components has a single adder, shared by its nine registers through a one-hot select decoded beside the dots. The antenna stage is then a single compressor of 18 rows from flops (16 dot rows, the register read and the constant), six levels deep. The accumulation loop is the 44-bit adder alone, one cycle.
 
 Set selection starts once the front end has ended the pilot stream and the last pilot has reached its third phase. One normalizer, three count products, four lag tests and two SNR test units serve the slots in turn, a slot entering every second cycle. Every test compares exact products, so the sets are those of the formula bit for bit. The two SNR tests search the sorted thresholds T3, the middle one first, then the largest after a pass or the smallest after a fail. The second test forms both candidates in parallel and the first result only picks between them, so no multiplier waits for it. The sorted thresholds, their bit lengths and Booth digits are registered, which is safe because the thresholds change only while every context is disabled. The sums of the last pilot's slot are the last to settle, so that slot is processed second, or third when it is slot 2. Slots are numbered in order of each CORESET's lowest RB, so slot 0 is always the first to be filtered, and its set is always the first to leave. The sets leave, in cycles after the last pilot is taken:
 
@@ -340,7 +340,7 @@ For example, take a pilot on subcarrier 5 at one carrier, whose RE is transferre
 Hazards
 ^^^^^^^
 
-First-pass accumulators. The accumulation loop is the 44-bit adder alone, and the register of each quantity is read two stages ahead into flops beside the dots. A product is therefore in flight for three edges: the dot-stage edge loads the products, the register read and the dot-stage pick, the antenna-stage edge loads the two rows and the write pick, and the write edge adds them into the bank. Both pick flags are work until they are zero again, so the gate never closes on a pick that is set. A pick held in a closed unit would meet the next open edge and add the same product a second time. The products, the register read and the rows keep stale values behind their second-level gates while the picks are zero, which is safe because a bank is written only with its pick.
+First-pass accumulators. The accumulation loop is the 44-bit adder alone, and the register of each quantity is read two stages ahead into flops beside the dots. A product is therefore in flight for three edges: the dot-stage edge loads the products, the register read and the dot-stage pick, the antenna-stage edge loads the two rows and the write pick, and the write edge adds them into the bank. Both pick flags are work until they are zero again, so the gate never closes on a pick that is set. A pick held in a closed unit would meet the next open edge and add the same product a second time. The products, the register read and the rows keep stale values behind the product gate while the picks are zero, and take values that no pick reads at edges that the gate passes for other work. Both are safe because a bank is written only with its pick.
 
 Set selection. While idle, the selection alternates its one magnitude adder between lag 1 and lag 2 of the first slot, and step 1 needs both magnitudes from the two edges before it, which end the start cycle s and cycle s - 1. A start needs ``end_pending``, which ``pilots_end`` sets one edge later. If ``pilots_end`` is high in cycle s - 1, then ``closing`` was high in s - 2 and its arrival term opened the edge that ends s - 1, while ``pilots_end`` is work in s - 1. If ``end_pending`` was set earlier, it is work in s - 2 and s - 1. Both edges pass in every case, and the alternation flop toggles at each of them, so step 1 sees the same magnitudes as in a free-running unit. The slot that the alternation reads follows ``late_slot``, which changes only when a pilot is taken, and at least four open edges follow every take.
 
@@ -374,12 +374,8 @@ The new second-level gates take the valid bit of the stage that feeds each regis
      - enable, in the cycle of the edge
    * - first pass
      - ``u_product_gate``
-     - dot-stage products and the register read
-     - pilot taken, phase 1 or phase 2
-   * - first pass
-     - ``u_row_gate`` (sum)
-     - the two rows of the antenna stage
-     - a dot-stage pick set
+     - dot-stage products, the register read and the two rows of the antenna stage
+     - pilot taken, phase 1 or phase 2, or a dot-stage pick set
    * - window
      - ``u_broadcast_gate``
      - broadcast word, bank, preload flag and position
@@ -404,6 +400,8 @@ The new second-level gates take the valid bit of the stage that feeds each regis
      - ``u_segment_gate``, one an entry
      - segment queue entry
      - ``segment_push`` with the write pointer on it
+
+The dot-stage products and the rows that the antenna stage forms from them share one gate, so that the compressor paths between them start and end on copies of the same gate, with the same depth of clock tree behind each copy. With a gate of their own the rows came out up to 80 ps ahead of their operands at the slow corner and behind them at the fast corner (runs/first-pass-clock.rst). The rows load at the same edges as the products, from the products that the previous passed edge loaded. A row that a write pick uses is always loaded one cycle after its products, because the dot-stage pick opens that edge, and the bank takes it at the next edge, at which the rows can reload at the earliest. The shared gate also passes edges with a pick set and no pilot or phase, and edges with a pilot or phase and no pick. The values that these load are followed by a zero pick, so no bank takes them. For a lone pilot taken in cycle n the gate passes the edges that end n to n + 3, one more than the product gate alone passed before. At full load, with a pilot every fourth cycle, it is open in every cycle, so the gate saves clock power only at one carrier and when idle.
 
 The front end's input data gate is a first-level gate on the ungated clock, beside the root gate, and is unchanged. The other second-level gates are unchanged too: the front end's queue entries, Gold generators and pilot register, the first pass's FIFO entries, operands, digits, banks and selection registers, the lanes' staging and active banks, window and multiply-add stages, the estimate register, and the tracker's rings, products and state registers. The macro wrappers' read registers keep their own gates on the free clock, opened by the read flag.
 
@@ -469,15 +467,17 @@ After the tree the two SNR result registers of the set selection (``snr_hit`` an
 
 After the tree the constraints are read again with propagated clocks, so the port budgets count from the mean clock arrival at the port registers.
 
-Before each hold repair, hold buffers on late stems are taken out, except those that drive a single register or macro pin, and hold buffers are placed first on the branch nearest the endpoint whose setup slack can pay for them (at most four BUFx2 a branch, about 13 ps at the fast corner and 28 ps at the slow one, keeping 10 ps of setup). The buffers of a macro input stand at its driver, with one more than the pin needs, so the repair after them adds none in the pin field. Without this, hold buffers for the first pass's adder rows landed on their setup-critical stems (runs/overflow-hold.rst).
+The gates whose enables come from input ports get the plain ICG cell right after the tree, and keep it. They are found by timing every path from an input port and taking the gates at its end: the input data gate behind the RE handshake, the output data gate behind ``est_ready``, the covariance beat gate behind ``cov_ready``, and their copies. The builder sizes them to the DC cells, which ask 85 to 130 ps of enable setup at the slow corner, while the plain cell of about the same drive asks 40 to 75 ps. With the plain cell the enables meet their budgets with the gates on the leaf clock, so the port registers behind them reach their clock with the other port registers (port skew limit 5% of the period). The release 1.0 flow instead gave the output data gate a late clock and took it out again in a clock ECO on the routed database (runs/eco-clock.rst).
 
-After the tree the clock pins of the output data gate and its copies get a buffer of their own, like the SNR result registers. The gate hangs directly on the copies of the output stage's root gate, ahead of its registers, and ``est_ready`` reaches its enable through the 300 ps input budget (runs/gated-layout.rst).
+Setup is repaired twice before the tree has to carry it. At placement, with ideal clocks, it is repaired with 25 ps in hand. The first pass's compressor paths run through six or seven full adders, a cell that comes in one size only, and the unshared part of their clock paths (about 200 ps at the slow corner, diverging at the copies of the first pass's root gate) costs about 20 ps under the 5% variation once the tree is built. Behind the tree setup is repaired again, aiming 10 ps past the clock, the margin that the block keeps at sign-off.
 
-Hold is repaired twice, each time with the slow corner (SS views) and the fast corner (FF views) loaded in one session. The first repair follows the tree and works on placement estimates, after setup repair, so that hold buffers do not land on paths that setup repair then rebuilds. The second works on the global routes, which time closer to the extracted layout, and the nets that it touches are routed again. The first keeps no margin beyond the 8 ps hold uncertainty, since a margin there doubled the hold buffers and put some on the first pass's slowest paths. The second keeps 5 ps, because detailed routing took up to 9.5 ps of fast-corner hold after it. The fast corner is the one that binds. The macros have one typical view with a 50 ps hold requirement on every input, which therefore applies at both corners. The pin channels between facing columns are soft placement blockages, so they stay open for pin access and for repair cells such as the hold buffers of macro inputs.
+Before each hold repair, hold buffers on late stems are taken out, except those that drive a single register or macro pin, and hold buffers are placed first on the branch nearest the endpoint whose setup slack can pay for them (at most four BUFx2 a branch, about 13 ps at the fast corner and 28 ps at the slow one, keeping 30 ps of setup). The buffers of a macro input stand at its driver, with one more than the pin needs, so the repair after them adds none in the pin field. Without this, hold buffers for the first pass's adder rows landed on their setup-critical stems (runs/overflow-hold.rst). Since the rows of the first pass share the product gate with their operands, those paths meet hold after the tree without buffers (runs/first-pass-clock.rst).
 
-A clock ECO on the routed database takes those late buffers of the output data gate out again and gives the gate and its copy the plain ICG cell of about the same drive. The DC cell that the tree builder picks asks about 86 ps of enable setup, the plain cell about 41 ps, so the enable meets ``est_ready``'s budget without the late clock, and the ``est_*`` registers behind the gate reach their clock with the other port registers (port skew limit 5% of the period). The change is made after routing, in place, because any change before placement moves the whole layout, and the first pass's product registers close only in some layouts (runs/eco-clock.rst). The plain cell is narrower than the DC cell, so it stays where it stands. The registers behind the gate launch about 56 ps earlier, which a few short scan paths out of them cannot give up: each end left under 3 ps of hold gets a BUFx2 at its pin, placed with every other cell locked, and the changed nets are routed again.
+Hold is repaired twice, each time with the slow corner (SS views) and the fast corner (FF views) loaded in one session. The first repair follows the tree and works on placement estimates, after setup repair, so that hold buffers do not land on paths that setup repair then rebuilds. The second works on the global routes, which time closer to the extracted layout, and the nets that it touches are routed again. The first keeps no margin beyond the 8 ps hold uncertainty. The second keeps 5 ps, because detailed routing took up to 9.5 ps of fast-corner hold after it. The fast corner is the one that binds. The macros have one typical view with a 50 ps hold requirement on every input, which therefore applies at both corners. The pin channels between facing columns are soft placement blockages, so they stay open for pin access and for repair cells such as the hold buffers of macro inputs.
 
-A last timing ECO works on the routed database after extraction. It takes the paths that still miss setup at the slow corner, or meet it by less than 5 ps, worst first, and swaps their cells one at a time, the slowest stage first, one threshold step each (RVT to LVT, LVT to SLVT). After each swap it times the hold paths through that cell at the fast corner and takes the swap back if one of them misses, and that cell is not tried again. A path is left once it has 5 ps of setup slack. Synchronizers, clock gates and macros are left as they are. The faster cells have the same footprint and pins, so no route changes. The paths that reach this stage are mostly the first pass's adder rows, whose full adders have negative arc delays at the fast corner and so carry hold buffers that cost 28 to 41 ps each at the slow corner. One swap at a time matters there, because a path's hold buffers and its adders lie on the same short path: swapping the buffers alone keeps hold, while swapping the adders as well breaks it.
+A hold ECO on the routed database mends the last ends after extraction. Each end under 6 ps of hold at any corner gets a BUFx2 at its pin, one at a time, placed with every other cell locked, if its setup at the slow corner keeps 30 ps after the buffer's 28 ps. The changed nets are routed again. The block keeps 5 ps of hold at sign-off, and the extraction here reads within about 1 ps of sign-off's at the fast corner for paths between registers. Ends reached from an input port keep 10 ps, because their budget counts from a reference register whose clock sign-off extracted 4 ps differently, and such an end may keep 20 ps of setup after its buffer, since its only path is the port's own budget. The router's own hold repair is not used on the routed database, because there it spread over 2,800 buffers for five ends (runs/eco-clock.rst).
+
+A last timing ECO works on the routed database after extraction. It takes the paths that still miss setup at the slow corner, or meet it by less than 5 ps, worst first, and swaps their cells one at a time, the slowest stage first, one threshold step each (RVT to LVT, LVT to SLVT). After each swap it times the hold paths through that cell at the fast corner and takes the swap back if one of them misses, and that cell is not tried again. A path is left once it has 5 ps of setup slack. Synchronizers, clock gates and macros are left as they are. The faster cells have the same footprint and pins, so no route changes. With the repairs above it finds no path to swap on the release layout, and it stays in the flow for netlists or floorplans that leave a few ends short.
 
 Timing views of the block are written in one session for each corner, because with several corners loaded the fast view takes the slow corner's clock-to-output delays, which would hide hold misses at the chip level.
 

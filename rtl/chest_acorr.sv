@@ -355,12 +355,13 @@ module chest_acorr
     );
   end
 
-  // dot-stage products, read only beside their pick
-  logic product_clock;
+  // dot-stage products and antenna-stage rows, read only beside their picks
+  logic                    product_clock;
+  logic [1:0][3*SLOTS-1:0] product_pick;
 
   chest_clock_gate u_product_gate (
     .clk(unit_clock),
-    .enable(take | phase1 | phase2 | reset),
+    .enable(take | phase1 | phase2 | (|product_pick) | reset),
     .test_enable(scan_en),
     .gated_clock(product_clock)
   );
@@ -378,7 +379,6 @@ module chest_acorr
   logic [1:0]                tag_quantity;
   logic [1:0]                tag_slot;
   logic [1:0][3*SLOTS-1:0]   read_pick;
-  logic [1:0][3*SLOTS-1:0]   product_pick;
 
   assign triple = ~current_start & ~last_start;
 

@@ -79,16 +79,10 @@ module chest_acorr_sum
     );
   end
 
-  logic row_clock;
-
-  chest_clock_gate u_row_gate (
-    .clk,
-    .enable((|pick) | reset),
-    .test_enable(scan_en),
-    .gated_clock(row_clock)
-  );
-
-  always_ff @(posedge row_clock) begin
+  // The rows share the product gate with their operands, so that both ends
+  // of the compressor paths hang on copies of one gate with the same depth
+  // of clock tree at every corner.
+  always_ff @(posedge product_clock) begin
     product <= pair;
   end
 
@@ -155,5 +149,8 @@ module chest_acorr_sum
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) ~(clear & ((|read_pick) | (|pick) | (|write_pick))));
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) ((read_pick & pick) | (read_pick & write_pick)) == '0);
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (pick & write_pick) == '0);
+
+  // A bank takes the rows formed from the products of the cycle before.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (|write_pick) |-> product == $past(pair));
 
 endmodule
