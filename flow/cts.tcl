@@ -25,6 +25,35 @@ if {[info exists ::env(PRE_CTS_TCL)]} {
 }
 clock_tree_synthesis {*}$cts_args
 
+# gates behind the ports in the plain cell
+# Some gate enables come from input ports within their budget, est_ready into
+# the output data gate, cov_ready into the covariance beat gate and the RE
+# handshake into the input data gate. The tree sizes such gates and their
+# copies to the DC cells, which ask 85 to 130 ps of enable setup at the slow
+# corner. The plain cell of about the same drive asks 40 to 75 ps, and the gates
+# keep it through repair, so that their registers stay on the leaf clock and
+# within the port skew limit.
+set port_gates {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -corner slow \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "ENA"} {
+        continue
+    }
+    lappend port_gates [get_property $end instance]
+}
+if {[llength $port_gates] == 0} {
+    error "cts.tcl: no clock gate enable found behind an input port"
+}
+foreach gate $port_gates {
+    set master [get_property [get_property $gate liberty_cell] name]
+    if {[regsub {^ICGx[0-9p]+DC_} $master ICGx5_ plain]} {
+        replace_cell $gate $plain
+    }
+    set_dont_touch $gate
+    puts "cts.tcl: [get_full_name $gate] $master -> [get_property [get_property $gate liberty_cell] name]"
+}
+
 # constraints again, with the clocks propagated
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

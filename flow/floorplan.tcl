@@ -2,6 +2,12 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+
+# A layout variant changes a setting or two, for the runs that show how far
+# timing moves with a small change of the floorplan.
+if {[info exists ::env(FLOORPLAN_VARIANT)] && $::env(FLOORPLAN_VARIANT) ne ""} {
+    source $::env(FLOORPLAN_VARIANT)
+}
 source $flow_dir/libraries.tcl
 set out $::env(FLOW_STAGE_OUT)
 file mkdir $out

@@ -53,7 +53,7 @@ CTS_OUT = $(FLOW_BUILD)/cts
 REPAIR_OUT = $(FLOW_BUILD)/repair
 GLOBAL_ROUTE_OUT = $(FLOW_BUILD)/global_route
 ROUTE_OUT = $(FLOW_BUILD)/route
-ECO_CLOCK_OUT = $(FLOW_BUILD)/eco_clock
+ECO_HOLD_OUT = $(FLOW_BUILD)/eco_hold
 ECO_OUT = $(FLOW_BUILD)/eco
 FINAL_OUT = $(FLOW_BUILD)/final
 VIEWS_OUT = $(FLOW_BUILD)/views
@@ -71,7 +71,7 @@ KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS = slow typical fast
 
-.PHONY: bumps synth floorplan place cts repair global_route route eco_clock eco final gds views layout handoff \
+.PHONY: bumps synth floorplan place cts repair global_route route eco_hold eco final gds views layout handoff clock_paths variants \
     check_floorplan check_layout check_floorplan_faults check_views check_views_faults layout_picture flow_force
 
 synth: $(SYNTH_OUT)/chest.v
@@ -81,12 +81,27 @@ cts: $(CTS_OUT)/chest.odb
 repair: $(REPAIR_OUT)/chest.odb
 global_route: $(GLOBAL_ROUTE_OUT)/chest.odb
 route: $(ROUTE_OUT)/chest.odb
-eco_clock: $(ECO_CLOCK_OUT)/chest.odb
+eco_hold: $(ECO_HOLD_OUT)/chest.odb
 eco: $(ECO_OUT)/chest.odb
 final: $(FINAL_OUT)/chest.odb
 gds: $(FINAL_OUT)/chest.gds
 views: $(VIEWS_OUT)/chest.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/chest_$(corner).lib $(VIEWS_OUT)/timing_$(corner).txt)
 layout: gds views
+
+# Layout variants: the same netlist laid out again with one small change of the
+# floorplan each, from flow/variants, through the timing views
+FLOORPLAN_VARIANT ?=
+VARIANTS = $(basename $(notdir $(wildcard $(FLOW_DIR)/variants/*.tcl)))
+
+variants: $(addprefix variant-,$(VARIANTS))
+
+# The netlist is copied from a finished synthesis, so that variants can run side
+# by side without touching its stage.
+variant-%:
+	test -s $(SYNTH_OUT)/chest.v
+	mkdir -p $(BUILD)/variant-$*/synth
+	cp -p $(SYNTH_OUT)/inputs.sha $(SYNTH_OUT)/chest.v $(SYNTH_OUT)/cells.txt $(BUILD)/variant-$*/synth/
+	$(MAKE) --no-print-directory views FLOW_BUILD=$(BUILD)/variant-$* FLOORPLAN_VARIANT=$(FLOW_DIR)/variants/$*.tcl
 
 # views for the top Makefile
 PLACED_DEF = $(PLACE_OUT)/chest.def
@@ -118,11 +133,11 @@ $(SYNTH_OUT)/chest.v: $(SYNTH_OUT)/inputs.sha
 	    --report $(@D)/cells.txt || { mv -f $@ $@.rejected; exit 1; }
 
 $(FLOORPLAN_OUT)/inputs.sha: $(SYNTH_OUT)/chest.v flow_force
-	$(call write_stamp,$(SYNTH_OUT)/chest.v $(SDC) $(addprefix $(FLOW_DIR)/,settings.tcl libraries.tcl rc.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl),$(PLATFORM_DIR) $(MACRO_LIBS))
+	$(call write_stamp,$(SYNTH_OUT)/chest.v $(SDC) $(addprefix $(FLOW_DIR)/,settings.tcl libraries.tcl rc.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl) $(FLOORPLAN_VARIANT),$(PLATFORM_DIR) $(MACRO_LIBS))
 
 $(FLOORPLAN_OUT)/chest.odb: $(FLOORPLAN_OUT)/inputs.sha
 	@rm -f $@
-	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) NETLIST=$(SYNTH_OUT)/chest.v \
+	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) NETLIST=$(SYNTH_OUT)/chest.v FLOORPLAN_VARIANT=$(FLOORPLAN_VARIANT) \
 	    $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; rm -f $@; exit 1; }
 
 # The sign-off configuration's supply sources are committed. The outline is
@@ -179,22 +194,22 @@ $(ROUTE_OUT)/chest.odb: $(ROUTE_OUT)/inputs.sha
 	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_OUT)/chest.odb \
 	    $(PNR_RUN) $(FLOW_DIR)/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }
 
-# clock ECO on the routed database: the output data gate, routed again
-$(ECO_CLOCK_OUT)/inputs.sha: $(ROUTE_OUT)/chest.odb flow_force
-	$(call write_stamp,$(ROUTE_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/eco_clock.tcl,$(PLATFORM_DIR) $(MACRO_LIBS) $(LAYOUT_DONT_USE))
+# hold ECO on the routed database: buffers at the last ends, routed again
+$(ECO_HOLD_OUT)/inputs.sha: $(ROUTE_OUT)/chest.odb flow_force
+	$(call write_stamp,$(ROUTE_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/eco_hold.tcl,$(PLATFORM_DIR) $(MACRO_LIBS) $(LAYOUT_DONT_USE))
 
-$(ECO_CLOCK_OUT)/chest.odb: $(ECO_CLOCK_OUT)/inputs.sha
+$(ECO_HOLD_OUT)/chest.odb: $(ECO_HOLD_OUT)/inputs.sha
 	@rm -f $@
 	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) ROUTE_DB=$(ROUTE_OUT)/chest.odb \
-	    $(PNR_RUN) $(FLOW_DIR)/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || { tail -20 $(@D)/eco_clock.log; rm -f $@; exit 1; }
+	    $(PNR_RUN) $(FLOW_DIR)/eco_hold.tcl > $(@D)/eco_hold.log 2>&1 || { tail -20 $(@D)/eco_hold.log; rm -f $@; exit 1; }
 
 # timing ECO on the routed database: threshold swaps only, so no new routes
-$(ECO_OUT)/inputs.sha: $(ECO_CLOCK_OUT)/chest.odb flow_force
-	$(call write_stamp,$(ECO_CLOCK_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/eco.tcl,$(PLATFORM_DIR) $(MACRO_LIBS))
+$(ECO_OUT)/inputs.sha: $(ECO_HOLD_OUT)/chest.odb flow_force
+	$(call write_stamp,$(ECO_HOLD_OUT)/chest.odb $(SDC) $(STAGE_SCRIPTS) $(FLOW_DIR)/eco.tcl,$(PLATFORM_DIR) $(MACRO_LIBS))
 
 $(ECO_OUT)/chest.odb: $(ECO_OUT)/inputs.sha
 	@rm -f $@
-	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) ROUTE_DB=$(ECO_CLOCK_OUT)/chest.odb \
+	$(LAYOUT_ENV) FLOW_STAGE_OUT=$(@D) ROUTE_DB=$(ECO_HOLD_OUT)/chest.odb \
 	    $(PNR_RUN) $(FLOW_DIR)/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
 
 $(FINAL_OUT)/inputs.sha: $(ECO_OUT)/chest.odb flow_force
@@ -320,3 +335,19 @@ check_floorplan_faults: $(PLACE_OUT)/chest.odb
 	$(PYTHON) $(FLOW_DIR)/floorplan_faults.py --out $(FLOW_BUILD)/faults --def $(PLACE_OUT)/chest.def -- $(CHECK_FLOORPLAN)
 
 flow_force:
+
+# The first pass's operand-to-row paths at each layout stage and corner, one
+# corner a session, on the databases that the flow left
+CLOCK_PATH_STAGES = place cts repair
+CLOCK_PATH_REPORTS = $(foreach stage,$(CLOCK_PATH_STAGES),$(foreach corner,slow fast,$(FLOW_BUILD)/clock_paths/$(stage)_$(corner).txt))
+
+clock_paths: $(CLOCK_PATH_REPORTS)
+	cat $^
+
+$(FLOW_BUILD)/clock_paths/%.txt:
+	@mkdir -p $(@D)
+	stage=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(SDC) SIGNOFF_MODE=func VIEW_CORNER=$$corner \
+	    VIEW_LIBS="$(if $(findstring fast,$*),$(view_libs_fast),$(view_libs_slow))" REPORT_STAGE=$$stage \
+	    REPORT_DB=$(FLOW_BUILD)/$$stage/chest.odb REPORT_FILE=$@ \
+	    $(PNR_RUN) $(FLOW_DIR)/clock_paths.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }

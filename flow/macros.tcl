@@ -137,7 +137,7 @@ set height [expr {double([[[lindex $fifo 0] getMaster] getHeight]) / $dbu}]
 set straps_x0 [expr {$core_x0 + $strap_offset + ($strap_width + $strap_spacing) / 2 + $strap_pitch / 2}]
 set center [expr {$straps_x0 + $strap_pitch * round(([pins_center est_] - $straps_x0) / $strap_pitch)}]
 set x [expr {$center - $width - $fifo_channel / 2}]
-place_fixed [lindex $fifo 0] $x [expr {$band_top - $height}] MY
+place_fixed [lindex $fifo 0] [expr {$x + $fifo_west_offset}] [expr {$band_top - $height}] MY
 place_fixed [lindex $fifo 1] [expr {$x + $width + $fifo_channel}] [expr {$band_top - $height}] R0
 
 # keep-outs: the channels take pin access and hold buffers only

@@ -38,6 +38,13 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # get their buffers from repair_design's fan-out and slew repair instead.
 buffer_ports -inputs -outputs
 repair_design
+
+# setup at the slow corner, ideal clocks
+# The first pass's compressor rows run through six or seven full adders, a cell
+# that comes in one size only, and the tree adds about 20 ps of variation on
+# the unshared part of their clock paths. Setup is repaired here already, while
+# cells can still move, with that much in hand.
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -77,24 +77,41 @@ foreach net [lsort -unique [lmap pin $late_pins {get_full_name [get_nets -of_obj
     delay_clock_pins $group $late_clock_delay $late_clock_buffer $late_clock_limit
 }
 
-# late clock for the output data gate
-# est_ready reaches the enable of the output data gate through its 300 ps
-# budget. That gate and its copies hang straight on the root gate's copies and
-# lead their registers by a buffer level, and the large gate cell asks 86 ps of
-# setup, so the enable missed by 7 to 20 ps. Their clock pins get buffers of
-# their own. The output registers behind them then launch later by the same
-# amount, which the est_* output budget has room for.
-set late_gate_pins [get_pins -quiet {u_out.u_data_gate.u_icg/CLK clone_*_u_out_u_data_gate_u_icg/CLK}]
-if {[llength $late_gate_pins] == 0} {
-    error "repair.tcl: no clock pin found for the output data gate"
-}
-foreach net [lsort -unique [lmap pin $late_gate_pins {get_full_name [get_nets -of_objects $pin]}]] {
-    set group [lmap pin $late_gate_pins {expr {[get_full_name [get_nets -of_objects $pin]] eq $net ? $pin : [continue]}}]
-    delay_clock_pins $group $late_clock_delay $late_clock_buffer $late_clock_limit
-}
-
 # setup at the slow corner
 repair_timing -setup -setup_margin $setup_margin
+
+# port buffers again
+# Setup repair may take out a port's buffer where the functional constraints
+# leave the port's paths untimed, as for a scan input, and every data port
+# must meet a buffer first. The clock ports and the ports under case analysis
+# keep the trees that the tree builder and repair_design give them.
+set port_buffers 0
+foreach port [get_ports -quiet *] {
+    set name [get_full_name $port]
+    if {$name in {clk pclk scan_en test_mode}} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        set cells [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {get_property $pin instance}]
+    } else {
+        set cells [lmap pin [get_pins -quiet -of_objects $net -filter "direction == output"] {get_property $pin instance}]
+    }
+    set bare [llength $cells]
+    foreach cell $cells {
+        if {[get_property [get_property $cell liberty_cell] is_buffer]} {
+            incr bare -1
+        }
+    }
+    if {$bare > 0} {
+        insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_buffer_net
+        incr port_buffers
+    }
+}
+puts "repair.tcl: $port_buffers ports buffered again"
 
 # scan enable tree
 # The tree moves and copies the clock gates, so their test-enable pins end up

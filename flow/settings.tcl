@@ -30,6 +30,7 @@ set state_channel 12.0
 set state_screen_width 40.0
 set state_screen_density 60
 set fifo_channel 8.64
+set fifo_west_offset 0.0
 
 # macro keep-outs
 set macro_halo_x 1.08
@@ -56,6 +57,7 @@ set strap_spacing 0.072
 set tap_distance 25
 set place_density 0.70
 set place_routability_target 0.65
+set place_setup_margin 25
 
 # scan
 set scan_chains 16
@@ -70,13 +72,26 @@ set cts_cluster_diameter 50
 set cts_max_skew 30
 
 # timing repair (ps)
-set setup_margin 0
+# Setup repair behind the tree aims 10 ps past the clock, the margin that the
+# block keeps at sign-off.
+set setup_margin 10
 set hold_margin 0
 set eco_setup_margin 5
 
-# The clock ECO mends hold on the extracted routes, which read within about
-# 1 ps of sign-off's at the fast corner, so a small margin is kept there.
-set eco_hold_margin 3
+# The hold ECO mends the last ends on the extracted routes, which read within
+# about 1 ps of sign-off's at the fast corner. Sign-off asks 5 ps of hold for
+# this block, so the ECO aims 1 ps further.
+set eco_hold_margin 6
+
+# At the input ports sign-off read hold 4 ps below this extraction (re_slot
+# into the input register), so ends reached from a port keep 10 ps.
+set eco_hold_port_margin 10
+
+# An input register's only path runs from its port, whose 270 ps budget is the
+# setup that it has. Such an end keeps 20 ps of setup after its hold buffer,
+# where other ends keep hold_setup_reserve, because otherwise its hold at
+# sign-off falls under 5 ps (re_slot into the input register, 56 ps of setup).
+set eco_hold_port_reserve 20
 
 # Hold buffers go first onto branches with setup slack (flow/hold.tcl). A
 # BUFx2 adds about 13 ps at the fast corner and 28 ps at the slow one, and a
@@ -84,8 +99,11 @@ set eco_hold_margin 3
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffer_fast 13
 set hold_buffer_slow 28
-set hold_setup_reserve 10
+set hold_setup_reserve 30
 set hold_branch_most 4
+
+# A port whose buffer setup repair took out gets this one again.
+set port_buffer BUFx2_ASAP7_75t_R
 
 # The detailed routes took up to 9.5 ps of hold from the fast corner after the
 # last repair on the global routes, so that repair keeps some in hand. The
