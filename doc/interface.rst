@@ -115,7 +115,7 @@ All streams use valid/ready handshakes: a transfer takes place on a rising ``clk
      - out
      - 2, 2
      - clk
-     - carrier and CORESET index of the context
+     - carrier and CORESET index of the occasion that produced the matrix
    * - ``cov_beat``, ``cov_last``
      - out
      - 2, 1
@@ -147,11 +147,11 @@ The REs of one carrier symbol arrive in ascending subcarrier order from the carr
 ``re_ready`` is high in every cycle except in these cases:
 
 * the clk domain is in reset (see Resets);
-* on the last RE of a symbol that matches a CORESET, while accepting it would break the latency bound below because estimates of earlier symbols still wait to leave, or while completing the symbol would finish an occasion of a context whose previous covariance matrix has not left yet.
+* while the next RE to be transferred is the last RE of a symbol that matches a CORESET, if accepting it would break the latency bound below because estimates of earlier symbols still wait to leave, or if completing the symbol would finish an occasion of a context whose previous covariance matrix has not left yet.
 
 The first rule of the second case never applies at LANES = 4 with back-to-back symbols of equal size and ``est_ready`` high.
 
-Symbols that match no CORESET are accepted at full rate and discarded. For these, only the handshake and symbol tracking are clocked.
+A symbol in which every covering context is refused matches no CORESET. Symbols that match no CORESET are accepted at full rate and discarded. For these, only the handshake and symbol tracking are clocked.
 
 Estimate output
 ---------------
@@ -204,7 +204,7 @@ A context whose matrix has not left yet is marked pending. While a context is pe
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned byte addresses. Fields not listed read 0 and ignore writes. An access to an address not listed completes with ``apb_pslverr`` and reads 0. Registers marked clk stand in the clk domain. An access to them is carried across by a request and acknowledge handshake and takes about 3 ``pclk`` cycles plus 5 ``clk`` cycles, with ``apb_pready`` low meanwhile. The write to a CARRIER register takes 260 ``clk`` cycles more, while the Gold sequence offsets for the carrier are computed.
+Registers are 32 bits wide at word-aligned byte addresses. Fields not listed read 0 and ignore writes. An access to an address not listed completes with ``apb_pslverr`` and reads 0. Registers marked clk stand in the clk domain. An access to them is carried across by a request and acknowledge handshake and takes at most 6 ``pclk`` cycles plus 10 ``clk`` cycles, with ``apb_pready`` low meanwhile. A CARRIER write takes up to 260 ``clk`` cycles more, depending on the offset, while the Gold sequence offsets for the carrier are computed.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +278,7 @@ Registers are 32 bits wide at word-aligned byte addresses. Fields not listed rea
      - CTX_CFG (context k)
      - clk
      - RW
-     - [1:0] carrier, [3:2] CORESET index, [7:4] first symbol (0 to 13), [9:8] duration (1 to 3; 0 matches nothing), [11:10] REG bundle code (1, 2, 3 or 6 RBs), [12] granularity (0 REG bundle, 1 contiguous RBs), [13] sequence origin (0 common RB 0, 1 the CORESET's lowest RB), [19:16] averaging shift w (0 to 15), [23:20] covariance shift (0 to 15)
+     - [1:0] carrier, [3:2] CORESET index, [7:4] first symbol (0 to 13), [9:8] duration (1 to 3, first symbol + duration at most 14; 0 matches nothing), [11:10] REG bundle code (0: 1 RB, 1: 2 RBs, 2: 3 RBs, 3: 6 RBs), [12] granularity (0 REG bundle, 1 contiguous RBs), [13] sequence origin (0 common RB 0, 1 the CORESET's lowest RB), [19:16] averaging shift w (0 to 15), [23:20] covariance shift (0 to 15)
    * - 0x104 + 0x20k
      - CTX_RB0 (context k)
      - clk
@@ -300,15 +300,17 @@ Registers are 32 bits wide at word-aligned byte addresses. Fields not listed rea
      - RW
      - [3:0] period exponent a (0 to 9), [4] factor five, [19:8] slot offset; the period is 2^a slots, times 5 when the factor is set
 
+A read of COEF_DATA3 returns 0, and a write to ID or STATUS has no effect, both without ``apb_pslverr``.
+
 Write rules
 ~~~~~~~~~~~
 
 The clk side checks every write to a clk register against its own state at the moment the write arrives there. A refused write completes with ``apb_pslverr`` and has no effect. The rules are:
 
-* ENABLE and REFUSED writes are always accepted.
+* ENABLE, REFUSED and COEF_ADDR writes are always accepted.
 * A write to a context's CTX registers is accepted only while that context's ENABLE bit is 0 and the context is not busy.
 * A write to CARRIER, LAG1, LAG2, SNR0 or SNR1 is accepted only while every context has its ENABLE bit at 0 and none is busy.
-* A COEF_DATA3 write is accepted only while the datapath is idle: no context busy, the pilot buffer, lanes and output FIFO empty. A refused coefficient write leaves COEF_ADDR unchanged and sets STATUS[18].
+* A COEF_DATA3 write is accepted only while the datapath is idle: no context busy, the pilot buffer, lanes and output FIFO empty. A refused coefficient write leaves COEF_ADDR unchanged. Every COEF_DATA3 write that completes with ``apb_pslverr``, also while the clk domain is in reset, sets STATUS[18].
 * Any access to a clk register while the clk domain is in reset completes with ``apb_pslverr``. Reads then return 0.
 
 Because the check is made in the domain that owns the state, there is no window in which a stale busy bit lets a field change under an occasion.
@@ -318,7 +320,7 @@ Contexts and occasions
 
 A context is idle, armed or running. Setting its ENABLE bit arms it. At the first symbol of a monitoring occasion an armed context starts running, and it stays running (busy) until its covariance matrix for that occasion has been computed. It is then armed again if its ENABLE bit is still set, or idle. An enabled context can start its next occasion as soon as the previous occasion's last symbol has been matched, even while that occasion's matrix is still being computed, so occasions in back-to-back symbols or slots are never missed. The last RE of the new occasion's last symbol is then held until the earlier matrix has been computed and has left. Clearing the ENABLE bit of an armed context makes it idle at once. A running context always finishes its occasion, so clearing ENABLE in mid-occasion never cuts a CORESET short. STATUS busy is high for an armed or running context and reaches ``pclk`` through a synchronizer, so it can show a change up to three ``pclk`` cycles late. Software must not rely on it for anything but progress.
 
-The absolute slot number of a symbol is n = re_frame x 10 x 2^mu + re_slot, with mu of the symbol's carrier. Context k covers symbol l of slot n if its carrier is ``re_carrier``, n mod P equals the slot offset (P the period), and first <= l < first + duration. A slot offset of P or more never matches. The occasion starts at the symbol with l equal to the first symbol. If that symbol does not arrive, the occasion does not start. The context is refused at its occasion start, and stays armed with its REFUSED bit set, if one of its RBs below the carrier's N_RB lies in a 6-RB group that a context running in this symbol, or a lower-numbered context starting in this symbol, also holds, or if three other contexts already use the symbol.
+The absolute slot number of a symbol is n = re_frame x 10 x 2^mu + re_slot, with mu of the symbol's carrier. Context k covers symbol l of slot n if its carrier is ``re_carrier``, n mod P equals the slot offset (P the period), and first <= l < first + duration. A slot offset of P or more never matches. The occasion starts at the symbol with l equal to the first symbol. If that symbol does not arrive, the occasion does not start. Every symbol of an occasion that has started must arrive. Otherwise the context's matrices are undefined, and it may stay busy until ``rst_n``. The context is refused at its occasion start, and stays armed with its REFUSED bit set, if one of its RBs below the carrier's N_RB lies in a 6-RB group that a context whose running occasion covers this symbol, or a lower-numbered context starting in this symbol, also holds, or if three other contexts, with or without RBs below N_RB, already use the symbol. An ENABLE or REFUSED access that reaches the clk side during an occasion's first symbol may take effect before or after that occasion's start and its refusals.
 
 A context that holds no RB below its carrier's N_RB still runs its occasions, even in a symbol that carries no other context. It produces no estimates, and its matrix is computed with n = 0, so C = 0 (see Covariance).
 
@@ -393,10 +395,10 @@ At power-up every register holds an unknown value, so the ports are undefined un
    * - event
      - effect
    * - ``rst_n`` asserted
-     - From the ``clk`` edge on which the synchronized reset is asserted the clk domain is in reset. ``re_ready``, ``est_valid`` and ``cov_valid`` are low in that cycle and every later one until the reset ends, so no transfer completes. Every clk register returns to 0 (contexts idle, configuration cleared, averages invalid, no covariance pending). The coefficient table and the pilot and state memories keep their contents, which are no longer used. An APB access to a clk register that is in flight, or that starts while the clk domain is in reset, completes with ``apb_pslverr``; a coefficient write in flight may or may not have been stored.
+     - From the ``clk`` edge on which the synchronized reset is asserted the clk domain is in reset. ``re_ready``, ``est_valid`` and ``cov_valid`` are low in that cycle and every later one until the reset ends, so no transfer completes. Every clk register returns to 0 (contexts idle, configuration cleared, averages invalid, no covariance pending). The coefficient table keeps its contents and stays in use. The pilot and state memories keep contents that are no longer used. An APB access to a clk register that is in flight when ``rst_n`` falls completes either normally or with ``apb_pslverr``. One that starts while the clk domain is in reset completes with ``apb_pslverr``. A coefficient write in flight may or may not have been stored.
    * - ``rst_n`` released
      - The clk domain leaves reset three ``clk`` edges after the release. The first RE can be transferred in the first cycle with ``re_ready`` high. APB accesses to clk registers complete normally from two ``pclk`` edges later, as STATUS[17] shows.
    * - ``presetn`` asserted
-     - The APB slave, the COEF_DATA holding registers and the request side of the handshake return to idle. In the clk domain every ENABLE bit is cleared, so armed contexts become idle and no new occasion starts. Running contexts finish their occasions with the configuration they hold, their estimates and matrices leave as usual, and configuration fields keep their values. An access in flight is abandoned; a write that has already reached the clk side is kept.
+     - The APB slave and the request side of the handshake return to idle, and COEF_DATA0 to COEF_DATA2 and STATUS[18] become 0. In the clk domain every ENABLE bit is cleared, so armed contexts become idle and no new occasion starts. Running contexts finish their occasions with the configuration they hold, their estimates and matrices leave as usual, and configuration fields keep their values. An access in flight is abandoned; a write that has already reached the clk side is kept.
    * - ``presetn`` released
-     - An access can start in the first ``pclk`` cycle after the release.
+     - An access can start in the first ``pclk`` cycle after the release. An access to a clk register may first wait up to 260 ``clk`` cycles for a CARRIER write that the reset abandoned but the clk side kept.
