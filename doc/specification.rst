@@ -45,7 +45,7 @@ Units
      - ``u_out``
      - gathers lane outputs into RE words, 64-deep FIFO in two 64x64 two-port macros with a bypass, sideband from a queue of segment descriptors, estimate output register
 
-``LANES`` in ``chest_pkg`` sets the number of lanes (2 to 5). Work items are (RE, antenna) pairs in ascending RE order with the antenna as the minor index, dealt to the lanes in turn. At LANES = 4 lane l always serves antenna l, so four lanes finish one RE of every antenna each cycle. A lane keeps in its window banks only the antennas that it serves.
+``LANES`` in ``chest_pkg`` sets the number of lanes (2 or 4). Work items are (RE, antenna) pairs in ascending RE order with the antenna as the minor index, dealt to the lanes in turn. At LANES = 4 lane l always serves antenna l, so four lanes finish one RE of every antenna each cycle. A lane keeps in its window banks only the antennas that it serves.
 
 Data flow and pipeline
 ----------------------
