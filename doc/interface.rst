@@ -348,11 +348,11 @@ Set selection
 
 For each CORESET of a symbol, over the pilots h_i of each of its segments and all four antennas:
 
-* R0 = sum |h_i|^2 over every pilot, with count n0;
+* R0 = sum ``|h_i|^2`` over every pilot, with count n0;
 * R1 = sum h_i conj(h_(i+1)) and R2 = sum h_i conj(h_(i+2)) over pairs inside one segment, with counts n1 and n2;
-* D = sum |e_i|^2 over triples inside one segment, where e = ((h_i + h_(i+2)) >>> 1 - h_(i+1)) >>> 1 per component, with count n2.
+* D = sum ``|e_i|^2`` over triples inside one segment, where e = ((h_i + h_(i+2)) >>> 1 - h_(i+1)) >>> 1 per component, with count n2.
 
-Then A1 = |Re R1| + |Im R1|, A2 = |Re R2| + |Im R2|, s = max(0, bitlength(max(R0, D, A1, A2)) - 18), and X' = X >> s for each of R0, D, A1 and A2. With [c] equal to 1 when c holds:
+Then ``A1 = |Re R1| + |Im R1|``, ``A2 = |Re R2| + |Im R2|``, s = max(0, bitlength(max(R0, D, A1, A2)) - 18), and X' = X >> s for each of R0, D, A1 and A2. With [c] equal to 1 when c holds:
 
   delay = sum over k = 0..3 of [A1' n0 256 < T1_k R0' n1] + sum over k = 0..2 of [A2' n0 256 < T2_k R0' n2]
 
@@ -376,7 +376,7 @@ Covariance
 
 At every pilot RE (phase 1) of a CORESET, the residual of each antenna is e = sat16(h - est) per component. For a <= b the sums S_ab = sum e_a conj(e_b), with real part e_aI e_bI + e_aQ e_bQ and imaginary part e_aQ e_bI - e_aI e_bQ, are accumulated over every symbol of the occasion, with the count n of pilot REs. At the end of the occasion each of the 16 real values becomes
 
-  C = sat16(sign(S) floor(|S| / (n 2^cs)))
+  ``C = sat16(sign(S) floor(|S| / (n 2^cs)))``
 
 with cs the covariance shift, and C = 0 if n = 0. The average is A = C for the first occasion after the context was armed from idle, and otherwise A = A + ((C - A) >>> w). The matrix that leaves is A.
 

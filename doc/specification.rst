@@ -194,7 +194,7 @@ The rings need no interlock, because the symbols are far enough apart. At LANES 
 
 A symbol whose contexts hold no RB below N_RB has no segments and no residuals. The window unit drops it but still passes its slots to the tracker, marked blank. A blank symbol ends as soon as it is the oldest, takes no ring and leaves the base alone. Its write-back selects no ring, so it adds zero sums and a zero count, and the contexts that it ends are finished with n = 0.
 
-After the occasion's last symbol a sequential divider forms the 16 values of C, about 20 cycles a value. It first compares |S| >> 16 with n 2^cs, which catches every quotient that saturates, and then brings in one low bit of |S| a cycle, so the partial remainder is only 28 bits wide. The finish reads the old average word first and shifts it down by one value with each result, so the old value for the next division is always in its low 16 bits, and the new average is written with a pending flag. The covariance output clears each flag when beat 3 has been taken.
+After the occasion's last symbol a sequential divider forms the 16 values of C, about 20 cycles a value. It first compares ``|S| >> 16`` with n 2^cs, which catches every quotient that saturates, and then brings in one low bit of ``|S|`` a cycle, so the partial remainder is only 28 bits wide. The finish reads the old average word first and shifts it down by one value with each result, so the old value for the next division is always in its low 16 bits, and the new average is written with a pending flag. The covariance output clears each flag when beat 3 has been taken.
 
 The finish and the output both follow a 16-entry order queue of context numbers. When a write-back starts, the contexts whose occasions its symbol ends enter the queue, lowest first, one a cycle. The finish takes the entry at its pointer once that context's last sums are written, and the output sends the matrix at its own pointer, so the matrices leave in symbol order and in context order within a symbol, as the interface requires. A context holds at most one entry, because the input pacing keeps its next occasion from ending before its matrix has left, so the queue never fills.
 
