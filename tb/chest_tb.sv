@@ -323,6 +323,11 @@ module chest_tb;
     return action;
   endfunction
 
+  // pilot subcarriers 1, 5 and 9 among the first nre REs of a symbol
+  function automatic int pilot_lines(int nre);
+    return 3 * (nre / 12) + (nre % 12 + 2) / 4;
+  endfunction
+
   task automatic load_stim(string path);
     int          file;
     int          line_number;
@@ -389,15 +394,15 @@ module chest_tb;
             ok &= parse_decimal(words[5], command.nre);
             ok &= parse_decimal(words[6], command.gap);
             ok &= command.carrier < 4 && command.frame < 1024 && command.slot < 128 && command.symbol < 14;
-            ok &= command.nre > 0 && command.nre % 12 == 0;
+            ok &= command.nre > 0 && (command.nre % 12 == 0 || command.nre < 12);
           end
           command.pilot_base = pilots.size();
           command.async_first = async_first;
           command.async_count = asyncs.size() - async_first;
           if (ok) begin
-            for (int pilot = 0; pilot < command.nre / 4; pilot++) begin
+            for (int pilot = 0; pilot < pilot_lines(command.nre); pilot++) begin
               if ($fgets(text, file) == 0) begin
-                fatal($sformatf("%s line %0d: symbol ends before its %0d pilot lines", path, command.line, command.nre / 4));
+                fatal($sformatf("%s line %0d: symbol ends before its %0d pilot lines", path, command.line, pilot_lines(command.nre)));
                 return;
               end
               line_number++;
@@ -607,7 +612,7 @@ module chest_tb;
     pclk_offset_ns = (1237 + (seed * 1319) % 5000) / 1000.0;
 
     case (test_name)
-      "workload", "one_carrier", "idle", "occasions": ready_mode = READY_NONE;
+      "workload", "one_carrier", "idle", "occasions", "short_symbol": ready_mode = READY_NONE;
       "stalls":                                       ready_mode = READY_STALLS;
       "covblock":                                     ready_mode = READY_COVBLOCK;
       default:                                        ready_mode = READY_RANDOM;

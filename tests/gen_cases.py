@@ -230,6 +230,19 @@ class Case:
         self.beats += len(beats)
         return self.model.last_symbol
 
+    def short_symbol(self, carrier, frame, slot, symbol, count):
+        """A symbol of fewer REs than one RB, outside the specification, that no context covers."""
+        self.model.symbol_start(carrier, frame, slot, symbol)
+        if self.model.symbol_in_flight.members:
+            raise AssertionError("%s: a context covers the short symbol" % self.name)
+        y = self.signals[carrier].pilots(self.model, slot, symbol)
+        estimates, beats = self.model.symbol_end()
+        assert estimates is None and not beats
+        self.stim.append("sym %d %d %d %d %d 0" % (carrier, frame, slot, symbol, count))
+        self.stim.extend(arith.hex_re(y[:(count + 2) // 4]))
+        self.symbols += 1
+        self.cycles += count
+
     def end(self):
         self.stim.append("end")
         self.cycles = max(self.cycles, self.lanes_free + LATENCY)
@@ -1017,7 +1030,29 @@ def empty():
     return case
 
 
-RUNS = [workload, one_carrier, idle, stalls, segments, fullscale, apb, resets, covblock, occasions, selection, empty]
+def short_symbol():
+    case = Case("short_symbol", 1313, "symbols of one to four REs between matched symbols")
+    case.start("coefficient table, thresholds, a 30-RB carrier at 15 kHz and a context in symbol 0 of every slot")
+    case.carrier(0, 100, 30, 0, x=0.02, snr_db=20.0, amplitude=2000.0)
+    case.context(0, cfg_word(0, coreset=0, first=0, duration=1, bundle=3, contiguous=1, origin=0,
+                             average_shift=2, cov_shift=2), groups(*range(5)), 1, occ_word(0, 0, 0))
+    case.write(ENABLE, 0x1)
+    case.wait(64)
+    for count in range(1, 5):
+        case.phase("""symbol 0 of slot 0, then symbol 9 of %d RE(s), which no context covers and which ends
+        before its own match is made, then symbol 0 of slots 1 and 2, all back to back with no gap:
+        the short symbol gives no estimate, and the symbols after it are estimated exactly""" % count)
+        case.symbol(0, 0, 0, 0)
+        case.short_symbol(0, 0, 0, 9, count)
+        case.symbol(0, 0, 1, 0)
+        case.symbol(0, 0, 2, 0)
+        case.settle()
+    case.end()
+    return case
+
+
+RUNS = [workload, one_carrier, idle, stalls, segments, fullscale, apb, resets, covblock, occasions, selection, empty,
+        short_symbol]
 
 
 USED_SETS = None

@@ -68,12 +68,14 @@ def check_case(lines_stim, lines_est, lines_cov):
         match = re.fullmatch(r"sym [0-3] (\d+) (\d+) (\d+) (\d+) (\d+)", line)
         if match:
             count = int(match.group(4))
-            if count % 12 or not 24 * 12 <= count <= 275 * 12:
+            if not (count % 12 == 0 and 24 * 12 <= count <= 275 * 12 or 1 <= count < 12):
                 problems.append("stim: bad RE count: %s" % line)
-            block = lines_stim[index:index + count // 4]
-            if len(block) != count // 4 or not all(re.fullmatch(r"[0-9a-f]{32}", row) for row in block):
+            # a symbol shorter than one RB lists the pilot subcarriers among its REs
+            pilots = count // 4 if count >= 12 else (count + 2) // 4
+            block = lines_stim[index:index + pilots]
+            if len(block) != pilots or not all(re.fullmatch(r"[0-9a-f]{32}", row) for row in block):
                 problems.append("stim: pilot block of '%s' is short or malformed" % line)
-            index += count // 4
+            index += pilots
             continue
         if not any(re.fullmatch(pattern, line) for pattern in STIM_PATTERNS):
             problems.append("stim: unparsed line: %s" % line)
