@@ -135,14 +135,18 @@ module chest_fe
   logic done;
   logic seed_ready;
 
-  // a symbol that ends early, outside the specification, is closed at the next one
-  assign abort = symbol_start && running;
-  assign flush = abort || (match_seen && !match.matched);
+  // A symbol that ends early, outside the specification, is closed at the
+  // next one. That can start in the cycle in which its match is seen.
+  assign abort = symbol_start && (running || (match_seen && match.matched));
+
+  // The queue is emptied at every symbol start too, because a symbol that
+  // ended before its match leaves its RB 0 pilot there with no match to come.
+  assign flush = symbol_start || (match_seen && !match.matched);
 
   always_ff @(posedge unit_clock) begin
     if (reset) begin
       running <= 1'b0;
-    end else if (match_seen && match.matched) begin
+    end else if (match_seen && match.matched && !symbol_start) begin
       running <= 1'b1;
     end else if (abort || (pop && head_last)) begin
       running <= 1'b0;

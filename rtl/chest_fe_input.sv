@@ -126,6 +126,22 @@ module chest_fe_input
     end
   end
 
+  // Assertions start once the synchronized reset has been high on three edges
+  // in a row. From a random start the synchronizer can give a shorter pulse
+  // first, which leaves registers behind the clock gates unreset.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], reset};
+    if (reset && reset_edges == 2'b11) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // one match a symbol, while the symbol is in progress
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) match_valid |-> !known);
+
   // last RE and last pilot of the symbol
   logic [8:0]  rbs;
   logic [11:0] last_re;

@@ -126,12 +126,15 @@ module chest_seq
   symbol_desc_t        current;
   logic [CONTEXTS-1:0] current_ends;
   logic [13:0]         current_words;
+  logic                count_ready;
+  logic                count_late;
 
   chest_seq_match u_match (
     .clk,
     .reset,
     .scan_en,
     .symbol_start,
+    .symbol_accepted,
     .symbol_carrier,
     .symbol_frame,
     .symbol_slot,
@@ -157,7 +160,9 @@ module chest_seq
     .current_matched,
     .current,
     .current_ends,
-    .current_words
+    .current_words,
+    .count_ready,
+    .count_late
   );
 
   // descriptors and pacing
@@ -170,6 +175,8 @@ module chest_seq
     .current,
     .current_ends,
     .current_words,
+    .count_ready,
+    .count_late,
     .symbol_start,
     .symbol_accepted,
     .set_valid,

@@ -16,6 +16,7 @@ module chest_seq_match
   input  logic                                  reset,
   input  logic                                  scan_en,
   input  logic                                  symbol_start,
+  input  logic                                  symbol_accepted,
   input  logic [1:0]                            symbol_carrier,
   input  logic [9:0]                            symbol_frame,
   input  logic [6:0]                            symbol_slot,
@@ -41,7 +42,9 @@ module chest_seq_match
   output logic                                  current_matched,
   output symbol_desc_t                          current,
   output logic [CONTEXTS-1:0]                   current_ends,
-  output logic [13:0]                           current_words
+  output logic [13:0]                           current_words,
+  output logic                                  count_ready,
+  output logic                                  count_late
 );
 
   function automatic logic [2:0] slot_mod5(input logic [6:0] value);
@@ -73,6 +76,11 @@ module chest_seq_match
   logic                stage2;
   logic                stage3;
   logic                stage4;
+  logic                stage5;
+  logic                match_live;
+  logic                ended;
+  logic                later;
+  logic                commit;
 
   // step 1: low 9 bits of n = frame x 10 x 2^mu + slot, and n mod 5 = slot mod 5
   logic [1:0] carrier2;
@@ -90,14 +98,33 @@ module chest_seq_match
       stage2 <= 1'b0;
       stage3 <= 1'b0;
       stage4 <= 1'b0;
-      match_valid <= 1'b0;
+      stage5 <= 1'b0;
+      match_live <= 1'b0;
     end else begin
       stage2 <= symbol_start;
       stage3 <= stage2;
       stage4 <= stage3;
-      match_valid <= stage4;
+      stage5 <= stage4;
+      match_live <= stage4 && !later;
     end
   end
+
+  // A symbol whose last RE has been taken by step 4 is outside the
+  // specification and shorter than the steps. We treat it as unmatched: it
+  // changes no context and loads an empty match. Its match reaches the front
+  // end only while no later symbol has started, because the front end reads
+  // the match of the symbol in progress.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ended <= 1'b0;
+    end else begin
+      ended <= symbol_accepted || (ended && !symbol_start);
+    end
+  end
+
+  assign later = symbol_start || stage2 || stage3;
+  assign commit = stage4 && !(later || ended || symbol_accepted);
+  assign match_valid = match_live && !symbol_start;
 
   always_ff @(posedge clk) begin
     if (symbol_start) begin
@@ -302,10 +329,14 @@ module chest_seq_match
       current_matched <= 1'b0;
       current_ends <= '0;
       current_slots <= '0;
-    end else begin
+    end else if (commit) begin
       current_matched <= select4 != '0;
       current_ends <= select4 & last4;
       current_slots <= next_slots;
+    end else begin
+      current_matched <= 1'b0;
+      current_ends <= '0;
+      current_slots <= '0;
     end
   end
 
@@ -321,7 +352,7 @@ module chest_seq_match
   always_ff @(posedge clk) begin
     if (reset) begin
       half <= 1'b0;
-    end else if (stage4 && select4 != '0) begin
+    end else if (commit && select4 != '0) begin
       half <= !half;
     end
   end
@@ -337,7 +368,7 @@ module chest_seq_match
       sum_ready <= 1'b0;
       words_ready <= 1'b0;
     end else begin
-      sum_ready <= match_valid;
+      sum_ready <= stage5;
       words_ready <= sum_ready;
     end
   end
@@ -350,7 +381,7 @@ module chest_seq_match
   end
 
   always_ff @(posedge clk) begin
-    if (match_valid) begin
+    if (stage5) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_rbs[slot] <= current_slots[slot].valid ? rb_table[current_slots[slot].context_index] : '0;
       end
@@ -362,6 +393,31 @@ module chest_seq_match
       current_words <= {symbol_rbs, 3'b000} + {1'b0, symbol_rbs, 2'b00};
     end
   end
+
+  // The count is ready when no symbol start is in the steps or the sums
+  // behind it, so it is that of the latest symbol. A matched symbol whose last
+  // RE comes before its count (five to seven REs) is counted once the count
+  // is in place, by a late pulse.
+  logic match_settled;
+  logic words_settled;
+  logic owed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_ready <= 1'b0;
+      match_settled <= 1'b1;
+      words_settled <= 1'b1;
+      owed <= 1'b0;
+    end else begin
+      count_ready <= current_matched && !(later || stage4 || stage5 || sum_ready);
+      match_settled <= !later;
+      words_settled <= !(stage4 || stage5 || sum_ready);
+      owed <= (owed && !words_settled)
+              || (symbol_accepted && !symbol_start && match_settled && current_matched && !words_settled);
+    end
+  end
+
+  assign count_late = owed && words_settled;
 
   // views of the current symbol
   always_comb begin
@@ -399,7 +455,7 @@ module chest_seq_match
 
   assign freeze = stage2 || stage3 || stage4;
   assign hold = symbol_start || freeze;
-  assign refused_set = stage4 ? refused4 : '0;
+  assign refused_set = commit ? refused4 : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -411,12 +467,12 @@ module chest_seq_match
     end else begin
       armed_from_idle <= '0;
       for (int index = 0; index < CONTEXTS; index++) begin
-        if (stage4 && accept4[index]) begin
+        if (commit && accept4[index]) begin
           running[index] <= 1'b1;
           in_occasion[index] <= !last4[index];
           matrix_due[index] <= running[index] && !occasion_done[index];
         end else begin
-          if (stage4 && select4[index] && last4[index]) begin
+          if (commit && select4[index] && last4[index]) begin
             in_occasion[index] <= 1'b0;
           end
           if (running[index]) begin

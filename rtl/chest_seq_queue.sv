@@ -18,6 +18,8 @@ module chest_seq_queue
   input  symbol_desc_t        current,
   input  logic [CONTEXTS-1:0] current_ends,
   input  logic [13:0]         current_words,
+  input  logic                count_ready,
+  input  logic                count_late,
   input  logic                symbol_start,
   input  logic                symbol_accepted,
   input  logic                set_valid,
@@ -177,7 +179,9 @@ module chest_seq_queue
   logic        hold_words;
   logic        hold_other;
 
-  assign accepted = symbol_accepted && current_matched;
+  // A one-RE symbol starts in the cycle in which it is accepted, so the count
+  // in place is not its own.
+  assign accepted = (symbol_accepted && !symbol_start && count_ready) || count_late;
   assign accepted_words = accepted ? current_words : '0;
   assign unissued_empty = unissued == '0;
   assign outstanding_empty = outstanding == '0;
@@ -302,5 +306,9 @@ module chest_seq_queue
   // queue invariants
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(desc_pop && count == '0));
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(set_valid && !set_found));
+
+  // a symbol's words are counted once, from its own count
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
+    !(count_late && symbol_accepted && !symbol_start && count_ready));
 
 endmodule
