@@ -85,6 +85,8 @@ Position counters give the RB and subcarrier of each RE. Pilot subcarriers 1, 5 
 
 The front end reads the match of the symbol in progress where the sequencer keeps it. The match changes when the next symbol has been matched, four cycles after that symbol's start, by which time every pilot of the symbol before has left the queue.
 
+A symbol whose last RE is taken at most three cycles after its first (one to four REs at full rate) is outside the specification and ends before its match is made. The sequencer takes it as unmatched: its match changes no context and holds no CORESET, and it does not reach the front end once a later symbol has started. Every symbol start empties the pilot queue, which drops the RB 0 pilot that such a symbol can leave there.
+
 Each of the three CORESET slots of a symbol has a Gold generator (x1 and x2, 31 bits each) that advances two bits per pilot from its start pilot. Its start state is x1(N0) and x2(N0). For origin 0, N0 = 1600 + 6 x offset at pilot 0, and for origin 1, N0 = 1600 at the CORESET's lowest RB. x1(N0) depends only on the carrier offset. x2 is linear in c_init: with r(z) = z^N0 mod (z^31 + z^3 + z^2 + z + 1), x2(N0 + q) = sum over i of r_i x2(i + q). The sequencer's Gold offset engine computes x1(N0) and r for each carrier when its CARRIER register is written, by stepping both registers 64 bits a cycle. At a symbol start the jump needs only c_init, 31 further steps of x2 and an AND-XOR array, pipelined over 3 cycles.
 
 First pass
@@ -231,6 +233,8 @@ Both bounds follow from the pipeline. A symbol's first estimate leaves at the la
 The 12 cycles from issue to transfer are those of the FIFO route. After a stall of ``est_ready`` a word that arrives while a FIFO read is still in flight must go through the FIFO too, so that it stays behind the word being read, and this costs 3 cycles over the bypass. At LANES = 2 words arrive every second cycle, so the output stays on the FIFO route for as long as words keep coming, even with ``est_ready`` high and the FIFO nearly empty. The symbol's first RE also takes 4/LANES lane cycles before it is issued, which is why the bound counts it. For example, at LANES = 2 with 6 earlier REs unissued, the first RE was issued 13 cycles after the last RE and its estimate left 25 cycles after it. With 5 the figures are 11 and 23.
 
 The bounds are applied to the counts as they will stand in the next cycle, because at LANES = 4 back-to-back symbols of equal size arrive exactly at the 12-RE bound. ``est_ready`` arrives late from the port, so the outstanding count and the words-ahead compare are formed both with and without a transfer, and the transfer only selects between them at the flops.
+
+A symbol's estimate words enter the counts when its last RE is taken. The sequencer has its word count eight cycles after its first RE, long before the last RE of any symbol within the specification. A matched symbol that ends sooner is counted when its word count is ready, so the counts never take the words of another symbol.
 
 Symbol descriptors
 ~~~~~~~~~~~~~~~~~~
