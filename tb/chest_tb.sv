@@ -608,6 +608,7 @@ module chest_tb;
 
     case (test_name)
       "workload", "one_carrier", "idle", "occasions": ready_mode = READY_NONE;
+      "overlap":                                      ready_mode = READY_NONE;
       "stalls":                                       ready_mode = READY_STALLS;
       "covblock":                                     ready_mode = READY_COVBLOCK;
       default:                                        ready_mode = READY_RANDOM;

@@ -1017,7 +1017,61 @@ def empty():
     return case
 
 
-RUNS = [workload, one_carrier, idle, stalls, segments, fullscale, apb, resets, covblock, occasions, selection, empty]
+def overlap():
+    case = Case("overlap", 1313, "occasions of a context in back-to-back symbols: the next occasion starts during the finish")
+    case.start("coefficient table, thresholds, a 24-RB carrier at 15 kHz and three contexts on symbols 2 and 3")
+    case.carrier(0, 0, 24, 0, x=0.02, snr_db=18.0, amplitude=6000.0)
+    layout = ((0, groups(0)), (1, groups(1)), (2, groups(2, 3)))
+
+    def configure(duration, chosen):
+        for k, bitmap in chosen:
+            case.context(k, cfg_word(0, coreset=k, first=2, duration=duration, bundle=3, contiguous=1,
+                                     average_shift=3, cov_shift=8), bitmap, k + 1, occ_word(0, 0, 0))
+        case.write(ENABLE, sum(1 << k for k, _ in chosen))
+        case.wait(64)
+
+    def run(symbols, duration, members):
+        for slot, symbol in symbols:
+            state = case.symbol(0, *slot_of(slot, 0), symbol)
+            expected = members if 2 <= symbol < 2 + duration else []
+            assert sorted(state.members) == expected, (slot, symbol, state.members)
+
+    # Three occasions end together, so their finishes take about three times
+    # as long as one, and the first symbol of the next occasions follows at once.
+    configure(2, layout)
+    case.phase("""contexts 0, 1 and 2 with duration 2 in slots 0 to 3, only symbols 2 and 3 arriving,
+    back to back: each slot's symbol 2 starts three occasions while the three of the slot before
+    are still being finished""")
+    run([(slot, symbol) for slot in range(4) for symbol in (2, 3)], 2, [0, 1, 2])
+    case.settle()
+    case.write(ENABLE, 0)
+    case.settle()
+
+    configure(2, [(0, full_band(24))])
+    case.phase("""context 0 alone on all 24 RBs with duration 2 in slots 4 to 7, back to back; at
+    LANES = 4 the next symbol 2 is filtered within the finish of one occasion""")
+    run([(slot, symbol) for slot in range(4, 8) for symbol in (2, 3)], 2, [0])
+    case.settle()
+    case.write(ENABLE, 0)
+    case.settle()
+
+    configure(3, layout)
+    case.phase("""contexts 0, 1 and 2 with duration 3 in slots 8 to 11, with symbol 5 of each slot and
+    symbol 1 of the next, which match nothing, between the occasions, all back to back""")
+    symbols = []
+    for slot in range(8, 12):
+        symbols += [(slot, 2), (slot, 3), (slot, 4)]
+        if slot < 11:
+            symbols += [(slot, 5), (slot + 1, 1)]
+    run(symbols, 3, [0, 1, 2])
+    case.settle()
+    case.write(ENABLE, 0)
+    case.end()
+    return case
+
+
+RUNS = [workload, one_carrier, idle, stalls, segments, fullscale, apb, resets, covblock, occasions, selection, empty,
+        overlap]
 
 
 USED_SETS = None
