@@ -124,6 +124,7 @@ module chest_seq
   // contexts and occasion matching
   logic                current_matched;
   symbol_desc_t        current;
+  logic [CONTEXTS-1:0] current_starts;
   logic [CONTEXTS-1:0] current_ends;
   logic [13:0]         current_words;
 
@@ -156,6 +157,7 @@ module chest_seq
     .match,
     .current_matched,
     .current,
+    .current_starts,
     .current_ends,
     .current_words
   );
@@ -168,6 +170,7 @@ module chest_seq
     .match_valid,
     .current_matched,
     .current,
+    .current_starts,
     .current_ends,
     .current_words,
     .symbol_start,

@@ -7,7 +7,9 @@
 // the next symbol_start, and drives the front end's match and the descriptor
 // of the symbol. Once the last symbol of an occasion has been matched, an
 // enabled context may start its next occasion before the tracker has computed
-// the previous matrix; pacing then holds the new occasion's last RE.
+// the previous matrix. Pacing then holds the last RE of the new occasion's
+// first symbol until that matrix is computed, and of its last symbol until
+// the matrix has left.
 
 module chest_seq_match
   import chest_pkg::*;
@@ -40,6 +42,7 @@ module chest_seq_match
   output fe_match_t                             match,
   output logic                                  current_matched,
   output symbol_desc_t                          current,
+  output logic [CONTEXTS-1:0]                   current_starts,
   output logic [CONTEXTS-1:0]                   current_ends,
   output logic [13:0]                           current_words
 );
@@ -300,10 +303,12 @@ module chest_seq_match
   always_ff @(posedge current_clock) begin
     if (reset) begin
       current_matched <= 1'b0;
+      current_starts <= '0;
       current_ends <= '0;
       current_slots <= '0;
     end else begin
       current_matched <= select4 != '0;
+      current_starts <= accept4;
       current_ends <= select4 & last4;
       current_slots <= next_slots;
     end

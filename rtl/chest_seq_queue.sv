@@ -16,6 +16,7 @@ module chest_seq_queue
   input  logic                match_valid,
   input  logic                current_matched,
   input  symbol_desc_t        current,
+  input  logic [CONTEXTS-1:0] current_starts,
   input  logic [CONTEXTS-1:0] current_ends,
   input  logic [13:0]         current_words,
   input  logic                symbol_start,
@@ -274,7 +275,10 @@ module chest_seq_queue
       end
       unissued_within <= within_step[retire];
       unissued_near <= near_step[retire];
-      hold_other <= (current_ends & (cov_pending | matrix_due)) != '0
+      // The first write-back of an occasion writes the running sums without
+      // reading them, so the occasion's first symbol waits until the finish
+      // of the previous occasion has read them.
+      hold_other <= ((current_ends & (cov_pending | matrix_due)) | (current_starts & matrix_due)) != '0
                     || ((waiting || (match_valid && current_matched)) && !allocate);
       datapath_idle <= busy == '0 && count == '0 && !waiting && filter_idle && out_idle;
     end
@@ -302,5 +306,11 @@ module chest_seq_queue
   // queue invariants
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(desc_pop && count == '0));
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(set_valid && !set_found));
+
+  // A matched symbol is taken only once the previous matrix of every context
+  // that it starts has been computed, and of every context that it ends has
+  // also left.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
+    accepted |-> ((current_ends & (cov_pending | matrix_due)) | (current_starts & matrix_due)) == '0);
 
 endmodule
