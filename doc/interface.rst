@@ -147,7 +147,7 @@ The REs of one carrier symbol arrive in ascending subcarrier order from the carr
 ``re_ready`` is high in every cycle except in these cases:
 
 * the clk domain is in reset (see Resets);
-* on the last RE of a symbol that matches a CORESET, while accepting it would break the latency bound below because estimates of earlier symbols still wait to leave, or while completing the symbol would finish an occasion of a context whose previous covariance matrix has not left yet.
+* on the last RE of a symbol that matches a CORESET, while accepting it would break the latency bound below because estimates of earlier symbols still wait to leave, while the symbol starts an occasion of a context whose previous covariance matrix is still being computed, or while completing the symbol would finish an occasion of a context whose previous covariance matrix has not left yet.
 
 The first rule of the second case never applies at LANES = 4 with back-to-back symbols of equal size and ``est_ready`` high.
 
@@ -316,7 +316,7 @@ Because the check is made in the domain that owns the state, there is no window 
 Contexts and occasions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A context is idle, armed or running. Setting its ENABLE bit arms it. At the first symbol of a monitoring occasion an armed context starts running, and it stays running (busy) until its covariance matrix for that occasion has been computed. It is then armed again if its ENABLE bit is still set, or idle. An enabled context can start its next occasion as soon as the previous occasion's last symbol has been matched, even while that occasion's matrix is still being computed, so occasions in back-to-back symbols or slots are never missed. The last RE of the new occasion's last symbol is then held until the earlier matrix has been computed and has left. Clearing the ENABLE bit of an armed context makes it idle at once. A running context always finishes its occasion, so clearing ENABLE in mid-occasion never cuts a CORESET short. STATUS busy is high for an armed or running context and reaches ``pclk`` through a synchronizer, so it can show a change up to three ``pclk`` cycles late. Software must not rely on it for anything but progress.
+A context is idle, armed or running. Setting its ENABLE bit arms it. At the first symbol of a monitoring occasion an armed context starts running, and it stays running (busy) until its covariance matrix for that occasion has been computed. It is then armed again if its ENABLE bit is still set, or idle. An enabled context can start its next occasion as soon as the previous occasion's last symbol has been matched, even while that occasion's matrix is still being computed, so occasions in back-to-back symbols or slots are never missed. The last RE of the new occasion's first symbol is then held until the earlier matrix has been computed, and the last RE of its last symbol until that matrix has also left. Matrices are computed one at a time, in the order in which they leave, in about 360 cycles each. For example, when three contexts end their occasions in one symbol and start the next ones in the symbol that follows, the last RE of that symbol waits until all three matrices have been computed. Clearing the ENABLE bit of an armed context makes it idle at once. A running context always finishes its occasion, so clearing ENABLE in mid-occasion never cuts a CORESET short. STATUS busy is high for an armed or running context and reaches ``pclk`` through a synchronizer, so it can show a change up to three ``pclk`` cycles late. Software must not rely on it for anything but progress.
 
 The absolute slot number of a symbol is n = re_frame x 10 x 2^mu + re_slot, with mu of the symbol's carrier. Context k covers symbol l of slot n if its carrier is ``re_carrier``, n mod P equals the slot offset (P the period), and first <= l < first + duration. A slot offset of P or more never matches. The occasion starts at the symbol with l equal to the first symbol. If that symbol does not arrive, the occasion does not start. The context is refused at its occasion start, and stays armed with its REFUSED bit set, if one of its RBs below the carrier's N_RB lies in a 6-RB group that a context running in this symbol, or a lower-numbered context starting in this symbol, also holds, or if three other contexts already use the symbol.
 

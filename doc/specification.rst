@@ -188,13 +188,13 @@ Slot s of a symbol sums into ring b + s (mod 4), where the base b steps down by 
 
 The next symbol's slot 0 thus takes the one ring that the symbol before leaves free, and its slot s + 1 the ring of the earlier slot s, which the write-back empties first. Symbols of one parity form a set whose residuals in flight are tracked together.
 
-After a symbol, once its last residual has landed, each valid slot is added into the context's running sums in the state macro, strictly in order, slot 0 first. The write-back works in steps of two cycles, one beat word a step. It reads the running word, two cycles later adds the four sums at the ring's head, and writes the word back in the next cycle, while the ring turns past the beat with zeros put in. A slot takes 8 cycles and leaves its ring empty. On an occasion's first symbol the running word is not read and the sums are written alone. A later symbol's write-back of the same context therefore always reads the data that the earlier one wrote, and no read overtakes a write. Reset turns every ring with zeros as well, so the rings are empty after a reset of at least 16 / LANES cycles.
+After a symbol, once its last residual has landed, each valid slot is added into the context's running sums in the state macro, strictly in order, slot 0 first. The write-back works in steps of two cycles, one beat word a step. It reads the running word, two cycles later adds the four sums at the ring's head, and writes the word back in the next cycle, while the ring turns past the beat with zeros put in. A slot takes 8 cycles and leaves its ring empty. On an occasion's first symbol the running word is not read and the sums are written alone. A later symbol's write-back of the same context therefore always reads the data that the earlier one wrote, and no read overtakes a write. The context's previous occasion may still be finishing when its next occasion starts, so the input pacing takes the last RE of the new occasion's first symbol only once that finish has read the sums and written the average (see Input pacing). An assertion in ``chest_trk_state`` checks every first write-back against the finish of its context. Reset turns every ring with zeros as well, so the rings are empty after a reset of at least 16 / LANES cycles.
 
 The rings need no interlock, because the symbols are far enough apart. At LANES = 4 with symbols back to back, the last residual of a symbol comes 2 cycles before its last estimate, and the write-back has emptied the symbol's slot 0 ring 13 cycles after that estimate. The next symbol's slot 1 starts at least one RB (12 REs) into the symbol, so its first sum reaches the ring 18 cycles after the estimate at the earliest. At LANES = 2 the two figures are 16 and 32 cycles. A symbol of the same parity starts filling only after the whole symbol in between has arrived, which takes at least 12 x 24 input cycles. Assertions in ``chest_trk`` check both rules.
 
 A symbol whose contexts hold no RB below N_RB has no segments and no residuals. The window unit drops it but still passes its slots to the tracker, marked blank. A blank symbol ends as soon as it is the oldest, takes no ring and leaves the base alone. Its write-back selects no ring, so it adds zero sums and a zero count, and the contexts that it ends are finished with n = 0.
 
-After the occasion's last symbol a sequential divider forms the 16 values of C, about 20 cycles a value. It first compares |S| >> 16 with n 2^cs, which catches every quotient that saturates, and then brings in one low bit of |S| a cycle, so the partial remainder is only 28 bits wide. The finish reads the old average word first and shifts it down by one value with each result, so the old value for the next division is always in its low 16 bits, and the new average is written with a pending flag. The covariance output clears each flag when beat 3 has been taken.
+After the occasion's last symbol a sequential divider forms the 16 values of C, about 20 cycles a value, so a finish takes about 360 cycles. It first compares |S| >> 16 with n 2^cs, which catches every quotient that saturates, and then brings in one low bit of |S| a cycle, so the partial remainder is only 28 bits wide. The finish reads the old average word first and shifts it down by one value with each result, so the old value for the next division is always in its low 16 bits, and the new average is written with a pending flag. The covariance output clears each flag when beat 3 has been taken.
 
 The finish and the output both follow a 16-entry order queue of context numbers. When a write-back starts, the contexts whose occasions its symbol ends enter the queue, lowest first, one a cycle. The finish takes the entry at its pointer once that context's last sums are written, and the output sends the matrix at its own pointer, so the matrices leave in symbol order and in context order within a symbol, as the interface requires. A context holds at most one entry, because the input pacing keeps its next occasion from ending before its matrix has left, so the queue never fills.
 
@@ -224,6 +224,7 @@ The sequencer takes the last RE of a matched symbol only when
 
 * the REs of earlier symbols not yet issued to the lanes, together with the symbol's own first RE, need at most 13 cycles of lane time, that is at most 13 LANES/4 - 1 earlier REs, rounded down (12 at LANES = 4, 5 at LANES = 2), and
 * those REs together with the estimate words of earlier symbols not yet transferred at ``est_*`` number at most 23, and
+* the symbol does not start an occasion of a context whose previous matrix is still being computed, and
 * the symbol does not finish an occasion of a context whose previous matrix is still being computed or has not left yet.
 
 Both bounds follow from the pipeline. A symbol's first estimate leaves at the latest of 21 cycles after its last RE (see Data flow and pipeline), 12 cycles after its first RE has been issued, and one cycle after the words ahead of it. The first bound keeps that issue within 12 cycles of the last RE, and 23 words ahead keep the last term within 24 cycles. The second bound also covers a FIFO that filled while ``est_ready`` was low.
@@ -231,6 +232,8 @@ Both bounds follow from the pipeline. A symbol's first estimate leaves at the la
 The 12 cycles from issue to transfer are those of the FIFO route. After a stall of ``est_ready`` a word that arrives while a FIFO read is still in flight must go through the FIFO too, so that it stays behind the word being read, and this costs 3 cycles over the bypass. At LANES = 2 words arrive every second cycle, so the output stays on the FIFO route for as long as words keep coming, even with ``est_ready`` high and the FIFO nearly empty. The symbol's first RE also takes 4/LANES lane cycles before it is issued, which is why the bound counts it. For example, at LANES = 2 with 6 earlier REs unissued, the first RE was issued 13 cycles after the last RE and its estimate left 25 cycles after it. With 5 the figures are 11 and 23.
 
 The bounds are applied to the counts as they will stand in the next cycle, because at LANES = 4 back-to-back symbols of equal size arrive exactly at the 12-RE bound. ``est_ready`` arrives late from the port, so the outstanding count and the words-ahead compare are formed both with and without a transfer, and the transfer only selects between them at the flops.
+
+The occasion rules read two flags a context: one that is set when an occasion starts before the previous matrix has been computed and cleared once it has been, and the pending flag of the covariance output. A symbol that starts a context's next occasion waits for the first flag only, because the write-back of that symbol writes the running sums that the previous finish reads (see Tracker). A symbol that ends the next occasion waits for both, because its finish writes the average word that the output of the previous matrix reads.
 
 Symbol descriptors
 ~~~~~~~~~~~~~~~~~~
