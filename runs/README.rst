@@ -616,3 +616,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,463
      - `make-signoff-6 <make-signoff-6.rst>`_
+   * - occasion-overlap, the first symbol of a next occasion held until the previous matrix is computed
+     - 1dcd91c
+     - RTL simulation, thirteen runs at LANES = 2 and at LANES = 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `occasion-overlap <occasion-overlap.rst>`_
