@@ -98,7 +98,8 @@
    "+test=occasions +seed=5",
    "+test=selection +seed=6",
    "+test=empty",
-   "+test=short_symbol"
+   "+test=short_symbol",
+   "+test=overlap"
   ],
   "timescale": "1ps/1fs"
  },

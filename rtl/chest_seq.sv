@@ -124,6 +124,7 @@ module chest_seq
   // contexts and occasion matching
   logic                current_matched;
   symbol_desc_t        current;
+  logic [CONTEXTS-1:0] current_starts;
   logic [CONTEXTS-1:0] current_ends;
   logic [13:0]         current_words;
   logic                count_ready;
@@ -159,6 +160,7 @@ module chest_seq
     .match,
     .current_matched,
     .current,
+    .current_starts,
     .current_ends,
     .current_words,
     .count_ready,
@@ -173,6 +175,7 @@ module chest_seq
     .match_valid,
     .current_matched,
     .current,
+    .current_starts,
     .current_ends,
     .current_words,
     .count_ready,

@@ -612,7 +612,7 @@ module chest_tb;
     pclk_offset_ns = (1237 + (seed * 1319) % 5000) / 1000.0;
 
     case (test_name)
-      "workload", "one_carrier", "idle", "occasions", "short_symbol": ready_mode = READY_NONE;
+      "workload", "one_carrier", "idle", "occasions", "short_symbol", "overlap": ready_mode = READY_NONE;
       "stalls":                                       ready_mode = READY_STALLS;
       "covblock":                                     ready_mode = READY_COVBLOCK;
       default:                                        ready_mode = READY_RANDOM;
