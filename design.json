@@ -97,7 +97,8 @@
    "+test=covblock",
    "+test=occasions +seed=5",
    "+test=selection +seed=6",
-   "+test=empty"
+   "+test=empty",
+   "+test=response +seed=7"
   ],
   "timescale": "1ps/1fs"
  },

@@ -234,6 +234,41 @@ module chest
     .trk_idle
   );
 
+  // Assertions start once each synchronized reset of the handshake has been
+  // high on three edges in a row, as in the units.
+  logic [1:0] clk_reset_edges = '0;
+  logic [1:0] pclk_reset_edges = '0;
+  logic       clk_reset_seen = 1'b0;
+  logic       pclk_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    clk_reset_edges <= {clk_reset_edges[0], clk_reset};
+    if (clk_reset && clk_reset_edges == 2'b11) begin
+      clk_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    pclk_reset_edges <= {pclk_reset_edges[0], pclk_reset};
+    if (pclk_reset && pclk_reset_edges == 2'b11) begin
+      pclk_reset_seen <= 1'b1;
+    end
+  end
+
+  // The response word is held data for pclk. From the edge after the
+  // acknowledge rises until the APB side drops the request, having completed
+  // or aborted the access, no clk edge may change it, reset or not.
+  logic          response_window = 1'b0;
+  reg_response_t response_held;
+
+  always_ff @(posedge clk) begin
+    response_window <= clk_reset_seen && pclk_reset_seen && request && (response_window || acknowledge);
+    response_held <= response_data;
+  end
+
+  assert property (@(posedge clk) response_window |-> response_data == response_held)
+    else $error("response word changed from %h to %h while the APB side may take it", response_held, response_data);
+
   // the written count moves at the end of a cycle with a stream event
   assign written_change = pilot_valid | pilots_start | pilots_end;
 

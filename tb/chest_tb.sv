@@ -213,6 +213,7 @@ module chest_tb;
   logic [31:0] apb_sampled_rdata = '0;
   logic        apb_sampled_err = 1'b0;
   int          apb_early_errors = 0;
+  int          reset_reads[3] = '{0, 0, 0};
 
   // Reporting
 
@@ -228,6 +229,9 @@ module chest_tb;
              est_low_cycles, cov_low_cycles, cycle);
     $display("RE input: re_ready low under an offered RE in %0d cycles, at most %0d in a row", re_held_cycles, re_held_max);
     $display("apb: apb_pslverr high in %0d wait states", apb_early_errors);
+    if (reset_reads.sum() > 0)
+      $display("reads under reset: %0d with the word, %0d with apb_pslverr, %0d abandoned by presetn",
+               reset_reads[0], reset_reads[1], reset_reads[2]);
     $display("latency: %0d symbols checked, max %0d cycles, %0d with est_ready low, %0d not attributable",
              latency_checked, latency_max, latency_stalled, latency_ambiguous);
     rate = 0.0;
@@ -444,6 +448,15 @@ module chest_tb;
           ok &= parse_time(words[2], command.ns);
           if (ok && words.size() == 4)
             ok = parse_time(words[3], command.idle_ns);
+        end
+        "reset_read": begin
+          command.kind = COMMAND_RESET_READ;
+          ok = words.size() == 5 && parse_reset_name(words[1], command.resets);
+          ok &= parse_decimal(words[2], command.count);
+          ok &= parse_hex(words[3], 3, 1'b0, wide);
+          command.addr = wide[11:0];
+          ok &= parse_hex(words[4], 8, 1'b0, wide);
+          command.data = wide[31:0];
         end
         "phase": begin
           command.kind = COMMAND_PHASE;
@@ -1120,6 +1133,37 @@ module chest_tb;
       fail($sformatf("ID gives %0d lanes, outside 2 to 5", lanes));
   endtask
 
+  // A read that ends with the word and no error, or with apb_pslverr and 0, whatever the reset pulse
+  // that starts the given number of picoseconds into its setup phase
+  task automatic read_under_reset(command_t command, string origin);
+    logic [31:0] rdata;
+    bit          err;
+    bit          abandoned;
+    fork
+      apb_access(1'b0, command.addr, '0, 1'b0, rdata, err, abandoned);
+      begin
+        wait (apb_psel === 1'b1);
+        #(command.count / 1000.0);
+        pulse_reset(command.resets, RESET_PULSE_NS);
+      end
+    join
+    if (abandoned) begin
+      reset_reads[2]++;
+      if ((command.resets & RESET_APB) == 0)
+        fail($sformatf("%s: read of 0x%03h did not complete", origin, command.addr));
+    end else if (err) begin
+      reset_reads[1]++;
+      if (rdata !== 32'h0)
+        fail($sformatf("%s: read of 0x%03h completed with apb_pslverr and 0x%08h", origin, command.addr, rdata));
+    end else begin
+      reset_reads[0]++;
+      if (rdata !== command.data)
+        fail($sformatf("%s: read of 0x%03h completed without apb_pslverr but gave 0x%08h, expected 0x%08h",
+                       origin, command.addr, rdata, command.data));
+    end
+    wait_clk_domain_ready(origin);
+  endtask
+
   // Stimulus, driven on the falling clk edge so that no input moves on a sampling edge
 
   task automatic start_async(async_t action);
@@ -1223,6 +1267,12 @@ module chest_tb;
           pulse_reset(commands[index].resets, commands[index].ns);
           #(commands[index].idle_ns);
           start_now = commands[index].idle_ns == 0.0;
+          on_clk_edge = 1'b0;
+        end
+        COMMAND_RESET_READ: begin
+          re_valid = 1'b0;
+          read_under_reset(commands[index], $sformatf("stim.txt line %0d", commands[index].line));
+          start_now = 1'b1;
           on_clk_edge = 1'b0;
         end
         COMMAND_PHASE:

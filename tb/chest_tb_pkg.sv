@@ -8,7 +8,8 @@ package chest_tb_pkg;
     COMMAND_SYMBOL,
     COMMAND_RESET,
     COMMAND_PHASE,
-    COMMAND_END
+    COMMAND_END,
+    COMMAND_RESET_READ
   } command_kind_e;
 
   // Expected apb_pslverr of 0, 1 or either

@@ -178,6 +178,18 @@ class Case:
         self.stim.append("reset %s %d %d" % (name, ns, idle))
         self.cycles += (ns + idle) / CLK_NS
 
+    def reset_read(self, name, ps, address):
+        """Read of a clk register with a 20 ns reset pulse starting ps picoseconds into the access."""
+        data, result = self.model.read(address)
+        if result != 0:
+            raise AssertionError("%s: read %03x gave pslverr %d" % (self.name, address, result))
+        models = {"rst_n": [self.model.reset_clk], "presetn": [self.model.reset_apb],
+                  "both": [self.model.reset_clk, self.model.reset_apb]}
+        for action in models[name]:
+            action()
+        self.stim.append("reset_read %s %d %03x %08x" % (name, ps, address, data))
+        self.cycles += self.apb_cycles(address) + (20 + 4 * 5.0) / CLK_NS
+
     def symbol(self, carrier, frame, slot, symbol, gap=0, event=None, pilots=None):
         """One carrier symbol; event is (RE index, 'apb', address, data, expect) or (index, 'reset', name, ns)."""
         signal = self.signals[carrier]
@@ -1017,7 +1029,21 @@ def empty():
     return case
 
 
-RUNS = [workload, one_carrier, idle, stalls, segments, fullscale, apb, resets, covblock, occasions, selection, empty]
+def response():
+    case = Case("response", 1313, "resets swept across a read of ENABLE, which holds 0xabc")
+    steps = {"rst_n": 125, "both": 250, "presetn": 500}
+    for name, text in (("rst_n", "rst_n alone"), ("both", "rst_n and presetn together"), ("presetn", "presetn alone")):
+        case.phase("""%s, falling 0 to 25 ns after the setup phase starts in steps of %d ps: before the
+        request, around the acknowledge and around the pclk edge that completes the read""" % (text, steps[name]))
+        for ps in range(0, 25000, steps[name]):
+            case.write(ENABLE, 0xABC)
+            case.reset_read(name, ps, ENABLE)
+    case.end()
+    return case
+
+
+RUNS = [workload, one_carrier, idle, stalls, segments, fullscale, apb, resets, covblock, occasions, selection, empty,
+        response]
 
 
 USED_SETS = None

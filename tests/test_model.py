@@ -45,6 +45,7 @@ STIM_PATTERNS = [
     r"async \d+ apb W [0-9a-f]{3} [0-9a-f]{8} [01x]",
     r"async \d+ reset (rst_n|presetn) \d+",
     r"reset (rst_n|presetn|both) \d+ \d+",
+    r"reset_read (rst_n|presetn|both) \d+ [0-9a-f]{3} [0-9a-f]{8}",
     r"phase \d+",
     r"end",
 ]
