@@ -190,23 +190,18 @@ module chest_seq_regs
 
   chest_clock_gate u_response_gate (
     .clk,
-    .enable(perform | reset),
+    .enable(perform),
     .test_enable(scan_en),
     .gated_clock(response_clock)
   );
 
-  // An acknowledge given just before rst_n still reaches the APB side until
-  // its own copy of the reset arrives, two pclk edges later. The response
-  // resets to an error, so that such an access ends with apb_pslverr and not
-  // with cleared data.
+  // The response has no reset and keeps its word through rst_n. An
+  // acknowledge given just before the reset still reaches the APB side until
+  // its own copy of the reset arrives, two pclk edges later, and the APB side
+  // takes the word as held data, so it must not change under that edge.
   always_ff @(posedge response_clock) begin
-    if (reset) begin
-      response_data.error <= 1'b1;
-      response_data.data <= '0;
-    end else begin
-      response_data.error <= !mapped || refuse;
-      response_data.data <= write || !mapped ? 32'd0 : read_data;
-    end
+    response_data.error <= !mapped || refuse;
+    response_data.data <= write || !mapped ? 32'd0 : read_data;
   end
 
   // enables and refusals
