@@ -69,12 +69,12 @@ reason = "presetn into the two-stage pclk reset synchronizer and the three-stage
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_data"]
-reason = "the request word (address, write data, coefficient word) is held from before the request rises until the acknowledge returns, and the clk side reads it only after the synchronized request"
+reason = "the request word (address, write data, coefficient word) is loaded at the pclk edge that raises the request and held until the next request, which rises only after the clk side has dropped the acknowledge or been reset, through presetn too because it has no reset, and the clk side reads it only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_seq.u_regs.response_data"]
-reason = "the response word is held from before the acknowledge rises until the next request, and the pclk side takes it only after the synchronized acknowledge"
+reason = "the response word is loaded at or before the clk edge that raises the acknowledge and held until the next request is performed, through rst_n too because it has no reset, and the pclk side takes it only after the synchronized acknowledge"
 
 # The occasion match needs n mod 2560 (the longest period), which follows from
 # n mod 512 and n mod 5. frame x 10 x 2^mu mod 512 depends on frame[7:0] alone,
