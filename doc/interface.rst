@@ -393,7 +393,7 @@ At power-up every register holds an unknown value, so the ports are undefined un
    * - event
      - effect
    * - ``rst_n`` asserted
-     - From the ``clk`` edge on which the synchronized reset is asserted the clk domain is in reset. ``re_ready``, ``est_valid`` and ``cov_valid`` are low in that cycle and every later one until the reset ends, so no transfer completes. Every clk register returns to 0 (contexts idle, configuration cleared, averages invalid, no covariance pending). The coefficient table and the pilot and state memories keep their contents, which are no longer used. An APB access to a clk register that is in flight, or that starts while the clk domain is in reset, completes with ``apb_pslverr``; a coefficient write in flight may or may not have been stored.
+     - From the ``clk`` edge on which the synchronized reset is asserted the clk domain is in reset. ``re_ready``, ``est_valid`` and ``cov_valid`` are low in that cycle and every later one until the reset ends, so no transfer completes. Every clk register returns to 0 (contexts idle, configuration cleared, averages invalid, no covariance pending). The coefficient table and the pilot and state memories keep their contents, which are no longer used. An APB access to a clk register that is in flight when ``rst_n`` falls completes either normally or with ``apb_pslverr``. One that starts while the clk domain is in reset completes with ``apb_pslverr``. A coefficient write in flight may or may not have been stored.
    * - ``rst_n`` released
      - The clk domain leaves reset three ``clk`` edges after the release. The first RE can be transferred in the first cycle with ``re_ready`` high. APB accesses to clk registers complete normally from two ``pclk`` edges later, as STATUS[17] shows.
    * - ``presetn`` asserted

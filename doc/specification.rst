@@ -274,11 +274,11 @@ Every macro sits behind a wrapper with its own clock enable, which is high only 
 Clocks, resets and test
 -----------------------
 
-``clk`` enters on the west edge. Each clk-domain unit except the sequencer has a root gate (``chest_root_gate``): an integrated clock gate behind the clock-gate wrapper and an enable flop beside it. The enable flop loads ``enable_next`` at the end of cycle n, and the registers behind the gate then take the edge that ends cycle n + 1. Its input is formed from flops, ports and short logic of the cycle before, so no late logic reaches a gate near the root. Register groups below a root gate have second-level gates, whose enable is formed in the cycle of the edge that it passes, mostly from the valid bit of the stage that feeds them. The gates' test enable is ``scan_en``. Each domain's synchronized reset is ORed into every gate enable, and the enable flops load the reset, so every register sees clock edges while it is in reset. The reset and handshake synchronizers, the sequencer, the front end's handshake, sideband, position counters and input data gate, and every macro with the read flags and read register of its wrapper run on the ungated clock. A macro access therefore never waits for a root gate. This matters for pilot writes, which come while the pilot buffer's gate is shut, and for coefficient writes, which come only while every lane's gate is shut.
+``clk`` enters on the west edge. Each clk-domain unit except the sequencer has a root gate (``chest_root_gate``): an integrated clock gate behind the clock-gate wrapper and an enable flop beside it. The enable flop loads ``enable_next`` at the end of cycle n, and the registers behind the gate then take the edge that ends cycle n + 1. Its input is formed from flops, ports and short logic of the cycle before, so no late logic reaches a gate near the root. Register groups below a root gate have second-level gates, whose enable is formed in the cycle of the edge that it passes, mostly from the valid bit of the stage that feeds them. The gates' test enable is ``scan_en``. Each domain's synchronized reset is ORed into every gate enable but that of the sequencer's response register, and the enable flops load the reset, so every other register sees clock edges while it is in reset. The reset and handshake synchronizers, the sequencer, the front end's handshake, sideband, position counters and input data gate, and every macro with the read flags and read register of its wrapper run on the ungated clock. A macro access therefore never waits for a root gate. This matters for pilot writes, which come while the pilot buffer's gate is shut, and for coefficient writes, which come only while every lane's gate is shut.
 
 Resets are synchronous inside. The synchronizers are listed in CHEST interface (Resets). In test mode a synchronizer passes its port reset straight through. The port's share of that multiplexer is a kept net, the AND of ``test_mode`` and the port, so that synthesis cannot fold the port into the logic behind the reset, and case analysis makes it constant in functional mode. ``re_ready``, ``est_valid`` and ``cov_valid`` are ANDed with the inverse of the synchronized clk reset, which is a flop output.
 
-Register accesses that need the clk domain use a four-phase request and acknowledge handshake. The request holds the address, the write data and the three COEF_DATA holding registers stable until the acknowledge returns. The lanes therefore write a coefficient word straight from the request, a cycle after the sequencer has accepted it. The acknowledge holds the read data and the error bit. Each side forces its request or acknowledge to idle while the other domain's synchronized reset is asserted.
+Register accesses that need the clk domain use a four-phase request and acknowledge handshake. The request holds the address, the write data and the three COEF_DATA holding registers stable until the acknowledge returns. The lanes therefore write a coefficient word straight from the request, a cycle after the sequencer has accepted it. The acknowledge holds the read data and the error bit. Each side forces its request or acknowledge to idle while the other domain's synchronized reset is asserted. The response register that holds them has no reset. An acknowledge given just before ``rst_n`` can still complete the access until pclk's copy of the reset arrives, so the word must not change under the pclk edge that takes it.
 
 Full scan has 16 chains: 14 on ``clk`` and 2 on ``pclk``, balanced after synthesis, and no chain mixes the two clocks. ASAP7's scan flops have only QN and no asynchronous reset, so the RTL uses no asynchronous reset and the chains invert. Flops are swapped to scan flops after the floorplan and stitched by location after global placement.
 
