@@ -616,3 +616,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,463
      - `make-signoff-6 <make-signoff-6.rst>`_
+   * - apb-reset-response, the response word held through rst_n, with the new run response
+     - f2a8674 (test) and f416b73 (fix)
+     - RTL simulation, the response run and the twelve others
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `apb-reset-response <apb-reset-response.rst>`_
