@@ -99,7 +99,8 @@
    "+test=selection +seed=6",
    "+test=empty",
    "+test=short_symbol",
-   "+test=overlap"
+   "+test=overlap",
+   "+test=response +seed=7"
   ],
   "timescale": "1ps/1fs"
  },

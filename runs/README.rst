@@ -619,6 +619,9 @@ One row a run that decided something. Figures come from the run's own reports; a
    * - occasion-overlap, the first symbol of a next occasion held until the previous matrix is computed
      - 1dcd91c
      - RTL simulation, thirteen runs at LANES = 2 and at LANES = 4
+   * - apb-reset-response, the response word held through rst_n, with the new run response
+     - f2a8674 (test) and f416b73 (fix)
+     - RTL simulation, the response run and the twelve others
      - -
      - -
      - -
@@ -626,3 +629,4 @@ One row a run that decided something. Figures come from the run's own reports; a
      - -
      - -
      - `occasion-overlap <occasion-overlap.rst>`_
+     - `apb-reset-response <apb-reset-response.rst>`_
