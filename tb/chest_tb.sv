@@ -41,6 +41,15 @@ module chest_tb;
   real         pclk_offset_ns = 1.237;
   ready_mode_e ready_mode = READY_RANDOM;
 
+  // Cases of the run, played in order in one simulation
+  string       case_names[$];
+  int          case_index = 0;
+  int          case_phase_offsets[$];
+  int          case_estimate_ends[$];
+  int          case_matrix_ends[$];
+  int          phase_offset = 0;
+  string       stim_label = "stim.txt";
+
   // Ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -172,6 +181,8 @@ module chest_tb;
   longint       re_held_cycles = 0;
   int           estimate_index = 0;
   int           matrix_index = 0;
+  int           estimate_limit = 0;
+  int           matrix_limit = 0;
   int           estimates_dropped = 0;
   int           matrices_dropped = 0;
   longint       estimate_transfers = 0;
@@ -260,7 +271,7 @@ module chest_tb;
 
   task automatic report_error(string message);
     string text;
-    text = $sformatf("[%0.0f ps, cycle %0d, stim.txt line %0d] %s", $realtime * 1000.0, cycle, current_line, message);
+    text = $sformatf("[%0.0f ps, cycle %0d, %s line %0d] %s", $realtime * 1000.0, cycle, stim_label, current_line, message);
     errors++;
     if (errors == 1)
       first_error = text;
@@ -466,6 +477,7 @@ module chest_tb;
         "phase": begin
           command.kind = COMMAND_PHASE;
           ok = parse_phase_line(words, command.count);
+          command.count += phase_offset;
           if (ok && stim_phases.size() > 0 && command.count <= stim_phases[$])
             ok = 1'b0;
           if (ok)
@@ -507,7 +519,7 @@ module chest_tb;
       return;
     end
     line_number = 0;
-    phase = -1;
+    phase = phase_offset - 1;
     while ($fgets(text, file) != 0) begin
       line_number++;
       words = split_words(text);
@@ -515,6 +527,7 @@ module chest_tb;
         continue;
       if (words[0] == "phase") begin
         ok = parse_phase_line(words, phase);
+        phase += phase_offset;
         estimate_phases.push_back(phase);
       end else begin
         estimate = '{default: 0};
@@ -557,7 +570,7 @@ module chest_tb;
       return;
     end
     line_number = 0;
-    phase = -1;
+    phase = phase_offset - 1;
     while ($fgets(text, file) != 0) begin
       line_number++;
       words = split_words(text);
@@ -565,6 +578,7 @@ module chest_tb;
         continue;
       if (words[0] == "phase") begin
         ok = parse_phase_line(words, phase);
+        phase += phase_offset;
         matrix_phases.push_back(phase);
       end else begin
         matrix = '{default: 0};
@@ -589,28 +603,84 @@ module chest_tb;
     $fclose(file);
   endtask
 
-  task automatic load_case();
+  // A later case follows the previous one in the same lists. Its phases are numbered above the previous
+  // case's, so that a rst_n pulse never cuts another case's outputs, and a boundary command takes the
+  // place of the previous case's end.
+  task automatic load_case(string name);
+    int first_command;
+    int first_pilot;
+    int first_estimate;
+    int first_matrix;
+    int first_phase;
+    case_folder = {case_root, "/", name};
+    if (commands.size() > 0)
+      commands[$].kind = COMMAND_NEXT_CASE;
+    first_command = commands.size();
+    first_pilot = pilots.size();
+    first_estimate = estimates.size();
+    first_matrix = matrices.size();
+    first_phase = stim_phases.size();
     load_stim({case_folder, "/stim.txt"});
-    load_estimates({case_folder, "/est.txt"});
-    load_matrices({case_folder, "/cov.txt"});
+    if (!finished)
+      load_estimates({case_folder, "/est.txt"});
+    if (!finished)
+      load_matrices({case_folder, "/cov.txt"});
     if (finished)
       return;
     if (estimate_phases != stim_phases || matrix_phases != stim_phases)
       fatal("est.txt, cov.txt and stim.txt do not have the same phase lines");
     $display("case %s: %0d commands, %0d pilot REs, %0d estimates, %0d covariance beats, %0d phases",
-             case_folder, commands.size(), pilots.size(), estimates.size(), matrices.size(), stim_phases.size());
+             case_folder, commands.size() - first_command, pilots.size() - first_pilot,
+             estimates.size() - first_estimate, matrices.size() - first_matrix, stim_phases.size() - first_phase);
+    case_phase_offsets.push_back(phase_offset);
+    case_estimate_ends.push_back(estimates.size());
+    case_matrix_ends.push_back(matrices.size());
+    if (stim_phases.size() > first_phase)
+      phase_offset = stim_phases[$] + 2;
+    else
+      phase_offset = phase_offset + 1;
+  endtask
+
+  task automatic load_cases();
+    foreach (case_names[index]) begin
+      load_case(case_names[index]);
+      if (finished)
+        return;
+    end
+    estimate_limit = case_estimate_ends[0];
+    matrix_limit = case_matrix_ends[0];
   endtask
 
   // Run settings
 
+  function automatic ready_mode_e case_ready_mode(string name);
+    case (name)
+      "workload", "one_carrier", "idle", "occasions", "short_symbol", "overlap": return READY_NONE;
+      "stalls":                                       return READY_STALLS;
+      "covblock":                                     return READY_COVBLOCK;
+      default:                                        return READY_RANDOM;
+    endcase
+  endfunction
+
+  // +test takes one case or several separated by commas
   task automatic read_settings();
+    int start;
     if (!$value$plusargs("test=%s", test_name)) begin
       fatal("no +test=<case> given");
       return;
     end
+    start = 0;
+    for (int position = 0; position <= test_name.len(); position++)
+      if (position == test_name.len() || test_name[position] == ",") begin
+        if (position == start) begin
+          fatal($sformatf("+test=%s names an empty case", test_name));
+          return;
+        end
+        case_names.push_back(test_name.substr(start, position - 1));
+        start = position + 1;
+      end
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
-    case_folder = {case_root, "/", test_name};
     if (!$value$plusargs("seed=%d", seed))
       seed = 0;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
@@ -624,12 +694,7 @@ module chest_tb;
     clk_half_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
     pclk_offset_ns = (1237 + (seed * 1319) % 5000) / 1000.0;
 
-    case (test_name)
-      "workload", "one_carrier", "idle", "occasions", "short_symbol", "overlap": ready_mode = READY_NONE;
-      "stalls":                                       ready_mode = READY_STALLS;
-      "covblock":                                     ready_mode = READY_COVBLOCK;
-      default:                                        ready_mode = READY_RANDOM;
-    endcase
+    ready_mode = case_ready_mode(case_names[0]);
     est_random = next_random(32'h5EED_0001 ^ seed);
     cov_random = next_random(32'h5EED_0002 ^ (seed << 8));
     $display("run %s: seed %0d, clk period %0.4f ns, pclk offset %0.4f ns, back-pressure %s",
@@ -781,7 +846,7 @@ module chest_tb;
 
   task automatic check_estimate();
     estimate_t expected;
-    if (estimate_index >= estimates.size()) begin
+    if (estimate_index >= estimate_limit) begin
       fail($sformatf("unexpected estimate: carrier %0d coreset %0d symbol %0d rb %0d sc %0d last %0d data %h",
                      est_carrier, est_coreset, est_symbol, est_rb, est_sc, est_last, est_data));
       return;
@@ -879,7 +944,7 @@ module chest_tb;
 
   task automatic check_matrix();
     covariance_t expected;
-    if (matrix_index >= matrices.size()) begin
+    if (matrix_index >= matrix_limit) begin
       fail($sformatf("unexpected covariance beat: carrier %0d coreset %0d beat %0d last %0d data %h",
                      cov_carrier, cov_coreset, cov_beat, cov_last, cov_data));
       return;
@@ -1218,7 +1283,7 @@ module chest_tb;
   endtask
 
   task automatic wait_for_outputs();
-    while (estimate_index < estimates.size() || matrix_index < matrices.size() || async_active > 0 ||
+    while (estimate_index < estimate_limit || matrix_index < matrix_limit || async_active > 0 ||
            apb_busy || cut_pending)
       @(negedge clk);
 
@@ -1241,7 +1306,7 @@ module chest_tb;
     foreach (commands[index]) begin
       current_line = commands[index].line;
       note_progress();
-      if (!on_clk_edge && commands[index].kind inside {COMMAND_WAIT, COMMAND_SYMBOL, COMMAND_END}) begin
+      if (!on_clk_edge && commands[index].kind inside {COMMAND_WAIT, COMMAND_SYMBOL, COMMAND_END, COMMAND_NEXT_CASE}) begin
         @(negedge clk);
         on_clk_edge = 1'b1;
       end
@@ -1285,6 +1350,14 @@ module chest_tb;
         COMMAND_END: begin
           wait_for_outputs();
           return;
+        end
+        COMMAND_NEXT_CASE: begin
+          wait_for_outputs();
+          if (case_names[case_index] == "resets")
+            reset_sweep();
+          start_case(case_index + 1);
+          start_now = 1'b0;
+          on_clk_edge = 1'b0;
         end
         default:
           fatal("unknown command");
@@ -1442,28 +1515,54 @@ module chest_tb;
     $display("reset sweep: rst_n, presetn and both over %0d clk cycle offsets of a %0d-cycle access", length + 3, length);
   endtask
 
+  // Power-on reset of both domains, released apart
+  task automatic power_on_reset();
+    #40.0;
+    set_reset(RESET_APB, 1'b1);
+    #3.3;
+    set_reset(RESET_CORE, 1'b1);
+    repeat (10)
+      @(negedge clk);
+    wait_clk_domain_ready("power-on reset");
+    read_identity();
+    @(negedge clk);
+  endtask
+
+  function automatic void announce_case();
+    if (case_names.size() > 1)
+      $display("case %0d of %0d, %s: starts at cycle %0d, back-pressure %s",
+               case_index + 1, case_names.size(), case_names[case_index], cycle, ready_mode.name());
+  endfunction
+
+  // Next case from the same state as a new run, apart from the run's seed and counters
+  task automatic start_case(int index);
+    case_index = index;
+    ready_mode = case_ready_mode(case_names[index]);
+    stim_label = {case_names[index], " stim.txt"};
+    set_reset(RESET_CORE | RESET_APB, 1'b0);
+    power_on_reset();
+    stim_phase = case_phase_offsets[index] - 1;
+    symbol_phase = stim_phase;
+    estimate_limit = case_estimate_ends[index];
+    matrix_limit = case_matrix_ends[index];
+    announce_case();
+  endtask
+
   // Main sequence
 
   initial begin
     read_settings();
     if (!finished)
-      load_case();
+      load_cases();
     if (!finished) begin
       start_clocks();
-
-      // Power-on reset of both domains, released apart
-      #40.0;
-      set_reset(RESET_APB, 1'b1);
-      #3.3;
-      set_reset(RESET_CORE, 1'b1);
-      repeat (10)
-        @(negedge clk);
-      wait_clk_domain_ready("power-on reset");
-      read_identity();
-      @(negedge clk);
+      if (case_names.size() > 1)
+        stim_label = {case_names[0], " stim.txt"};
+      power_on_reset();
+      announce_case();
 
       execute_commands();
-      if (test_name == "resets")
+      if (case_names[case_index] == "resets")
         reset_sweep();
       finish_run();
     end

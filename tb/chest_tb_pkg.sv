@@ -9,7 +9,8 @@ package chest_tb_pkg;
     COMMAND_RESET,
     COMMAND_PHASE,
     COMMAND_END,
-    COMMAND_RESET_READ
+    COMMAND_RESET_READ,
+    COMMAND_NEXT_CASE
   } command_kind_e;
 
   // Expected apb_pslverr of 0, 1 or either
