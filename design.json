@@ -97,10 +97,7 @@
    "+test=covblock",
    "+test=occasions +seed=5",
    "+test=selection +seed=6",
-   "+test=empty",
-   "+test=short_symbol",
-   "+test=overlap",
-   "+test=response +seed=7"
+   "+test=empty,short_symbol,overlap,response"
   ],
   "timescale": "1ps/1fs"
  },

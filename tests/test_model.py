@@ -341,8 +341,8 @@ class Cases(unittest.TestCase):
     def test_generated_files(self):
         folders = sorted(path for path in CASES.iterdir() if path.is_dir())
         design = json.loads((CASES.parent.parent / "design.json").read_text())
-        runs = {argument.split("=", 1)[1] for plusargs in design["bench"]["plusargs"]
-                for argument in plusargs.split() if argument.startswith("+test=")}
+        runs = {name for plusargs in design["bench"]["plusargs"] for argument in plusargs.split()
+                if argument.startswith("+test=") for name in argument.split("=", 1)[1].split(",")}
         self.assertEqual([path.name for path in folders], sorted(runs))
         for folder in folders:
             problems = check_case(*(read_lines(folder / name) for name in ("stim.txt", "est.txt", "cov.txt")))
