@@ -225,8 +225,8 @@ These changes to the architecture came from implementation and have not yet had 
      - The full-rate product array alone was about 65,000 cells. Pilots arrive one in four cycles apart from a burst of four at a symbol's start.
      - every run (sets compared through the estimates), ``fullscale``
    * - An enabled context starts its next occasion while the previous occasion's matrix is still being computed.
-     - Otherwise occasions in back-to-back symbols or slots were missed. Pacing holds the new occasion's last RE until the earlier matrix has left, so no matrix is overwritten.
-     - ``apb``, ``resets``, ``covblock``
+     - Otherwise occasions in back-to-back symbols or slots were missed. Pacing holds the last RE of the new occasion's first symbol until the earlier matrix has been computed, and of its last symbol until that matrix has left, so neither the running sums nor the matrix are overwritten (M1 below).
+     - ``apb``, ``resets``, ``covblock``, ``overlap``
    * - The tracker writes each symbol's sums back in order at the symbol's end, with no forwarding.
      - In-order write-back means no read can overtake a write of the same context.
      - ``workload``, ``segments``
@@ -240,8 +240,8 @@ These changes to the architecture came from implementation and have not yet had 
      - The two sets and their selects were most of the tracker's cells and its worst path (runs/tracker-shrink.rst). The spacing leaves 5 cycles at LANES = 4 and 16 at LANES = 2.
      - assertions in the tracker, compiled in every run; no run sits at the 5-cycle margin
    * - The front end reads the sequencer's match in place instead of keeping its own copy.
-     - Saves 265 registers. The match changes four cycles into the next symbol, after the previous symbol's pilots have left the queue; this rests on that timing and is not proved.
-     - every run
+     - Saves 265 registers. The match changes four cycles into the next symbol, after the previous symbol's pilots have left the queue; this rests on that timing and is not proved. A match that is ready only after the next symbol has started is never shown to the front end (M2 below).
+     - every run, ``short_symbol``
    * - Covariance matrices leave in the order their occasions finish (symbol order, then ascending context within a symbol).
      - Context order among pending matrices depended on ``cov_ready`` and the divider's timing and could not be predicted from the streams.
      - ``covblock``: in its second phase the matrices of context 4 and of the lower context 2 from the next symbol are pending together, and they leave as 7, 4, 2, 6
@@ -267,6 +267,41 @@ These changes keep the function of the frozen RTL. Every run gives the same esti
    * - Every assertion waits until its module's synchronized reset has been high on three edges in a row.
      - From a random start state the assertions fired at the first clk edge, while the reset guard still read a random 0. A single high edge is not enough, because the synchronizer's own start value can give one before the real reset arrives.
      - every run; RTL runs from random start states (runs/bounds.rst)
+
+Mends at the ports
+------------------
+
+Three rules of CHEST interface failed at the ports of release 1.0, each shown by an input sequence within (or, for M2, at the edge of) the specification. The mends change the RTL and were reviewed by working cases through the changed RTL and documents, with runs of their own and of the reviewer's cases at LANES = 2 and 4. The runs named are cases of the testbench. ``short_symbol``, ``overlap`` and ``response`` are played after ``empty`` in its run, because the sign-off command takes twelve runs at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Three contexts of two symbols end their occasions in one symbol and start the next ones in the next symbol that arrives. The finishes run one context at a time, about 360 cycles each, and the first write-back of a next occasion, which writes the running sums without reading them, reaches a context whose finish has not read them yet. Its matrix is wrong.
+     - serious
+     - The last RE of the first symbol of a context's next occasion is held at ``re_ready`` until the previous occasion's matrix has been computed (runs/occasion-overlap.rst).
+     - ``overlap``; assertions in the sequencer's queue and the tracker's state unit
+   * - M2
+     - A symbol of one to four REs, outside the specification, ends before its own match is ready. It was counted with the previous symbol's word count, and the input hung for good after the next matched symbol, or the front end took the next symbol's pilots on the wrong match.
+     - serious
+     - A symbol whose last RE comes at most three cycles after its first is unmatched. Its match changes no context, the front end never sees it, and the pacing counts a symbol's words only once its own count is ready (runs/short-symbol.rst).
+     - ``short_symbol``; assertions in the front end and the queue
+   * - M3
+     - ``rst_n`` falls during a read of a clk register so that the core reset reloads the response word near the ``pclk`` edge that takes it. Each of its 33 flops can take the old or the new value, so a read can end with ``apb_pslverr`` low and some data bits cleared.
+     - serious
+     - The response register has no reset and loads only when a request is performed, so an access whose acknowledge reaches ``pclk`` first completes with the word read and any other is aborted with ``apb_pslverr`` (runs/apb-reset-response.rst). The crossing reasons of the sign-off configuration state this.
+     - ``response``, ``resets``; an assertion at the top level that the word holds from the acknowledge until the access ends
+   * - M4
+     - The specification said that the synchronized reset is ORed into every gate enable but the response register's. Fifteen more gates, in front of data registers without a reset, have no reset term.
+     - minor
+     - The sentence now names the gates by the registers behind them.
+     - CHEST specification, Clocks, resets and test
 
 Surviving mutants
 -----------------

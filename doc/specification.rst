@@ -281,7 +281,7 @@ Every macro sits behind a wrapper with its own clock enable, which is high only 
 Clocks, resets and test
 -----------------------
 
-``clk`` enters on the west edge. Each clk-domain unit except the sequencer has a root gate (``chest_root_gate``): an integrated clock gate behind the clock-gate wrapper and an enable flop beside it. The enable flop loads ``enable_next`` at the end of cycle n, and the registers behind the gate then take the edge that ends cycle n + 1. Its input is formed from flops, ports and short logic of the cycle before, so no late logic reaches a gate near the root. Register groups below a root gate have second-level gates, whose enable is formed in the cycle of the edge that it passes, mostly from the valid bit of the stage that feeds them. The gates' test enable is ``scan_en``. Each domain's synchronized reset is ORed into every gate enable but that of the sequencer's response register, and the enable flops load the reset, so every other register sees clock edges while it is in reset. The reset and handshake synchronizers, the sequencer, the front end's handshake, sideband, position counters and input data gate, and every macro with the read flags and read register of its wrapper run on the ungated clock. A macro access therefore never waits for a root gate. This matters for pilot writes, which come while the pilot buffer's gate is shut, and for coefficient writes, which come only while every lane's gate is shut.
+``clk`` enters on the west edge. Each clk-domain unit except the sequencer has a root gate (``chest_root_gate``): an integrated clock gate behind the clock-gate wrapper and an enable flop beside it. The enable flop loads ``enable_next`` at the end of cycle n, and the registers behind the gate then take the edge that ends cycle n + 1. Its input is formed from flops, ports and short logic of the cycle before, so no late logic reaches a gate near the root. Register groups below a root gate have second-level gates, whose enable is formed in the cycle of the edge that it passes, mostly from the valid bit of the stage that feeds them. The gates' test enable is ``scan_en``. Each domain's synchronized reset is ORed into the enable of every gate in front of registers that have a reset, and the enable flops load the reset, so those registers see clock edges while in reset. Gates in front of data registers without a reset, the sequencer's response register among them, open on their own enable only. The reset and handshake synchronizers, the sequencer, the front end's handshake, sideband, position counters and input data gate, and every macro with the read flags and read register of its wrapper run on the ungated clock. A macro access therefore never waits for a root gate. This matters for pilot writes, which come while the pilot buffer's gate is shut, and for coefficient writes, which come only while every lane's gate is shut.
 
 Resets are synchronous inside. The synchronizers are listed in CHEST interface (Resets). In test mode a synchronizer passes its port reset straight through. The port's share of that multiplexer is a kept net, the AND of ``test_mode`` and the port, so that synthesis cannot fold the port into the logic behind the reset, and case analysis makes it constant in functional mode. ``re_ready``, ``est_valid`` and ``cov_valid`` are ANDed with the inverse of the synchronized clk reset, which is a flop output.
 
