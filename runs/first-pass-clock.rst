@@ -3,7 +3,7 @@ First pass clock structure
 
 In release 1.0 the first pass's compressor paths, from the dot-stage products and the register read (``reduced_q``, ``u_sum.selected``) to the antenna-stage rows (``u_sum.product``), closed only after a threshold ECO, and a change before placement could open them again. This record reads the cause on the release layout, tries the candidates and shows the result on three layouts of one netlist.
 
-The change did not land. Its ``make signoff`` passed every check but the record check, whose file still held the old layout's count of excepted endpoints (runs/make-signoff-6.rst). The whole change, RTL, flow, specification, its design review and a complete record file, is runs/first-pass-clock.patch, written by ``git diff 7f5ca87 62a3c2f -- rtl flow doc runs/signoff.csv`` on the branch that carried it. The commits named below are on that branch.
+The change first stood apart from main, because its ``make signoff`` passed every check but the record check, whose file still held the old layout's count of excepted endpoints (runs/make-signoff-6.rst). It came to main unchanged, without that record file, in ``e9ecfc9`` (RTL and documents) and ``c9abcaa`` (flow), and release 1.1 carries it. The whole change, RTL, flow, specification, its design review and a complete record file, is runs/first-pass-clock.patch, written by ``git diff 7f5ca87 62a3c2f -- rtl flow doc runs/signoff.csv`` on the branch that carried it. The commits named below are on that branch.
 
 The figures come from ``make clock_paths`` (flow/clock_paths.tcl in the patch), which times these paths on the placed, clock-tree and repaired databases, one corner a session, on placement parasitics. Launch and capture clock are the arrival at the clock pins of the worst path's two registers, the common point is the last pin that their clock paths share, and the unshared length is the clock delay from there to each register.
 
