@@ -271,7 +271,7 @@ These changes keep the function of the frozen RTL. Every run gives the same esti
 Mends at the ports
 ------------------
 
-Three rules of CHEST interface failed at the ports of release 1.0, each shown by an input sequence within (or, for M2, at the edge of) the specification. The mends change the RTL and were reviewed by working cases through the changed RTL and documents, with runs of their own and of the reviewer's cases at LANES = 2 and 4. The runs named are cases of the testbench. ``short_symbol``, ``overlap`` and ``response`` are played after ``empty`` in its run, because the sign-off command takes twelve runs at most.
+Three rules of CHEST interface failed at the ports of release 1.0, each shown by an input sequence within (or, for M2, at the edge of) the specification. The mends change the RTL and were reviewed by working cases through the changed RTL and documents, with runs of their own and further cases at LANES = 2 and 4. The runs named are cases of the testbench. ``short_symbol``, ``overlap`` and ``response`` are played after ``empty`` in its run, because the sign-off command takes twelve runs at most.
 
 .. list-table::
    :header-rows: 1

@@ -619,6 +619,13 @@ One row a run that decided something. Figures come from the run's own reports; a
    * - occasion-overlap, the first symbol of a next occasion held until the previous matrix is computed
      - 1dcd91c
      - RTL simulation, thirteen runs at LANES = 2 and at LANES = 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `occasion-overlap <occasion-overlap.rst>`_
    * - apb-reset-response, the response word held through rst_n, with the new run response
      - f2a8674 (test) and f416b73 (fix)
      - RTL simulation, the response run and the twelve others
@@ -628,5 +635,34 @@ One row a run that decided something. Figures come from the run's own reports; a
      - -
      - -
      - -
-     - `occasion-overlap <occasion-overlap.rst>`_
      - `apb-reset-response <apb-reset-response.rst>`_
+   * - short-symbol, a symbol that ends before its own match treated as unmatched
+     - 116f042 (test) and 3af8cda (fix)
+     - RTL simulation, the short_symbol run and the twelve others at LANES = 2, short_symbol and workload at LANES = 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `short-symbol <short-symbol.rst>`_
+   * - bench-case-lists, the empty run plays the three new cases after its own
+     - 448cd73
+     - RTL simulation of the twelve runs, the sign-off design and bench checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `bench-case-lists <bench-case-lists.rst>`_
+   * - pm1, the three port mends with the release 1.1 flow, then the record checks with --record
+     - d97872d (layout), f2e9eac (checks)
+     - views; sign-off size, placement, bench, routing, slack, power, exceptions, constrained and goals
+     - +8.0 flow, +19.2 sign-off
+     - 0
+     - +6.0 flow, +5.0 sign-off (fast)
+     - none
+     - 0
+     - 35,457
+     - `make-signoff-7 <make-signoff-7.rst>`_
