@@ -306,7 +306,7 @@ Three rules of CHEST interface failed at the ports of release 1.0, each shown by
 Surviving mutants
 -----------------
 
-Six mutants of the sign-off draw survived the benches. Each was applied by hand to a copy of the RTL and all twelve runs passed with it. None changes what the ports show in the design as built (LANES = 2), so no test can catch it, and the reason is given below. Where the reason rests on a timing margin, the margin was measured over all twelve runs with a probe in a copy of the RTL.
+Five mutants of the draw of release 1.1 survived the benches (``make signoff`` of ``d53a5f4``, runs/make-signoff-7.rst). None changes what the ports show in the design as built (LANES = 2), so no test can catch it, and the reason is given below. Four of them survived release 1.0's draw too, under the numbers given in parentheses, and were then applied by hand to a copy of the RTL, where all twelve runs of that release passed with them. Where a reason rests on a timing margin, the margin was measured over all runs with a probe in a copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -315,25 +315,21 @@ Six mutants of the sign-off draw survived the benches. Each was applied by hand 
    * - number
      - mutant
      - why no run can fail
-   * - 4, all
-     - ``chest_win.sv:410``: ``busy`` stuck at 0 in ``!busy``, so ``filter_idle`` stays high
+   * - 5 (4), all
+     - ``chest_win.sv:465``: ``busy`` stuck at 0 in ``!busy``, so ``filter_idle`` stays high
      - ``filter_idle`` is read only in ``datapath_idle`` (STATUS[16] and the COEF_DATA3 rule), which also needs every context idle. The window works only for running contexts, and a running context stays busy until the tracker has computed its matrix, well after the window's last item. No run had the window busy while every other term of ``datapath_idle`` was idle.
-   * - 22, all
+   * - 22 (22), all
      - ``chest_ram_64x256.sv:28``: ``~write`` stuck at 1, so the output register also loads after a write
      - The macro returns the old word on a write, and the register then loads it two cycles later. Every reader of the state data (write-back, finish, covariance output) takes it only in the cycle in which its read tag returns, two cycles after its own read, and the register holds the word of that read in exactly that cycle.
-   * - 92, control
-     - ``chest_fe_queue.sv:83``: ``shift`` stuck at 0 in the data gate of entry 2
-     - Entry 2 shifts only when four pilots are queued. The Gold seeds are ready a fixed eight cycles after the match, which is four cycles into the symbol, and pilots come at most one in four REs, so the queue holds at most three pilots when it pops (measured: three at most).
-   * - 94, control
+   * - 93 (94), control
      - ``chest_acorr_select.sv:62``: ``step <= 4'd5`` inverted in ``reading``
      - The mutant applies the next symbol's clear at once up to step 5 and defers one that comes in steps 6 to 9. The next symbol's ``pilots_start`` comes at step 5 at the earliest, because the last pilot lies two REs before the last RE and the match takes a fixed time (measured: 5 at the earliest), and step 5 is the last cycle that reads the sums. A deferred clear lands at most four cycles after ``pilots_start``, while the first pilot of that symbol waits for its Gold seeds, seven cycles or more after it.
-   * - 99, control
-     - ``chest_win.sv:175``: the preload in the last fetch stage left out of ``preload_in_flight``
+   * - 98 (99), control
+     - ``chest_win.sv:185``: the preload in the last fetch stage left out of ``preload_in_flight``
      - At LANES = 2 a segment of R RBs lasts 24R cycles, while the next segment's preload needs at most five reads, and the first segment of a symbol waits for its sets, which come after every pilot of the symbol has been written. The preload is therefore always through the fetch stages before the switch is due (measured: in no switch of any run would the mutant have switched a cycle earlier). At LANES = 4 this argument does not hold, and the mutant also passed all twelve runs written for four lanes, so no run shows what the term guards there.
-   * - 100, control
-     - ``chest_seq_pairs.sv:248``: ``count_valid`` stuck at 1 in the order update of contexts 10 and 11
-     - Outside reset the count stage holds row 11 only while that row is valid, because the pick is 0 when no row is pending. In reset the row number can be stale, but reset marks every row pending, so the pair is computed again before any context can be configured.
-
+   * - 111, control
+     - ``chest_seq_queue.sv:110``: ``fill`` of descriptor entry 2 stuck at 0, so that entry never takes its set
+     - Entry 2 takes a set only if the symbol at the head is still being filtered when the youngest symbol's first set arrives. The pacing rule takes the middle symbol's last RE only once at most 5 earlier words are unissued (13 LANES/4 - 1 at LANES = 2, two cycles each), so the head is popped within about 14 cycles of that RE. The youngest symbol's first set comes at least 20 cycles after it (9 REs to its last pilot, 3 in the front end, 7 in set selection). A probe in a copy of the RTL saw no set go to entry 2 in any of the twelve runs (149, 360 and 0 to entries 0, 1 and 2), with at least 287 cycles between the head's pop and the first set of a symbol in entry 2.
 
 Closure after the first full pass
 ---------------------------------
