@@ -1,4 +1,5 @@
 # CHEST clock ECO on the routed database: the output data gate
+# Release 1.0 ran this as flow/eco_clock.tcl at c8e53f8, where its paths hold; the current flow does not run it.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
