@@ -666,3 +666,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,457
      - `make-signoff-7 <make-signoff-7.rst>`_
+   * - make signoff of d53a5f4, release 1.1
+     - d53a5f4
+     - sign-off (SIGNOFF PASS, 30 passed) and every project script
+     - +8.0 flow, +19.2 sign-off
+     - 0
+     - +6.0 flow, +5.0 sign-off (fast)
+     - none
+     - 0
+     - 35,457
+     - `make-signoff-7 <make-signoff-7.rst>`_
