@@ -88,6 +88,7 @@ module chest
   logic [6:0]  symbol_slot;
   logic [3:0]  symbol_number;
   logic        symbol_accepted;
+  logic        symbol_ended;
   logic        match_valid;
   fe_match_t   match;
   logic        pace_hold;
@@ -212,6 +213,7 @@ module chest
     .symbol_slot,
     .symbol_number,
     .symbol_accepted,
+    .symbol_ended,
     .match_valid,
     .match,
     .pace_hold,
@@ -292,6 +294,7 @@ module chest
     .symbol_slot,
     .symbol_number,
     .symbol_accepted,
+    .symbol_ended,
     .match_valid,
     .match,
     .pace_hold,

@@ -3,9 +3,12 @@
 // The handshake, the sideband and the position counters run on the free clock,
 // so unmatched symbols are tracked at full rate with nothing else clocked. The
 // data half of the input register loads only on pilot subcarriers of symbols
-// that are matched or not yet matched. re_ready is a flop, computed a cycle
-// ahead so that it is low when the next RE is the last of a matched symbol and
-// pace_hold is high.
+// that are matched or not yet matched. A symbol is closed by position, at its
+// 12 N_RB-th RE, and later REs are dropped. A matched symbol that ends sooner,
+// by re_last or by the next re_first, is completed with positions that carry
+// no RE while re_ready is low, so the units behind see a whole symbol. A first
+// RE that ends a symbol early waits in a register until then. A symbol that
+// ends within three cycles of its first RE is unmatched and left as it is.
 
 module chest_fe_input
   import chest_pkg::*;
@@ -32,6 +35,7 @@ module chest_fe_input
   output logic [6:0]                  symbol_slot,
   output logic [3:0]                  symbol_number,
   output logic                        symbol_accepted,
+  output logic                        symbol_ended,
   output logic                        known,
   output logic                        matched,
   output logic                        in_valid,
@@ -48,27 +52,100 @@ module chest_fe_input
 );
 
   logic ready;
+  logic filling;
+  logic deferred;
+  logic open;
   logic transfer;
+  logic defer;
+  logic port_first;
+  logic port_inside;
+  logic fill_step;
+  logic replay;
+  logic take;
+  logic take_first;
+  logic take_re_last;
+  logic at_last;
+  logic ends_early;
+  logic unmatched;
+  logic [2:0] age;
+  logic young;
 
-  assign re_ready = ready && !reset;
+  assign re_ready = ready && !filling && !deferred && !reset;
   assign transfer = re_valid && re_ready;
 
-  // position of the RE in the input register
+  // what the RE or position taken in this cycle is
   logic [11:0] count;
+  logic [11:0] last_re;
+  logic [1:0]  held_carrier;
+  logic [9:0]  held_frame;
+  logic [6:0]  held_slot;
+  logic [3:0]  held_symbol;
+  logic        held_last;
 
+  assign unmatched = known && !matched;
+  assign young = age != '0;
+  assign defer = transfer && re_first && open && !unmatched && !young;
+  assign port_first = transfer && re_first && !defer;
+  assign port_inside = transfer && !re_first && open;
+  assign fill_step = filling && known && matched && ready;
+  assign replay = deferred && !filling;
+  assign take_first = port_first || replay;
+  assign take = take_first || port_inside || fill_step;
+  assign take_re_last = ((port_first || port_inside) && re_last) || (replay && held_last);
+  assign at_last = take && !take_first && count == last_re;
+  assign ends_early = (take_re_last && !at_last && !take_first && !young && !unmatched) || defer;
+
+  // a first RE that ends the open symbol early
+  always_ff @(posedge clk) begin
+    if (defer) begin
+      held_carrier <= re_carrier;
+      held_frame <= re_frame;
+      held_slot <= re_slot;
+      held_symbol <= re_symbol;
+      held_last <= re_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open <= 1'b0;
+      filling <= 1'b0;
+      deferred <= 1'b0;
+      age <= '0;
+    end else begin
+      age <= {age[1:0], take_first};
+      if (take_first && !take_re_last) begin
+        open <= 1'b1;
+      end else if (at_last || (take_re_last && !ends_early) || (filling && unmatched)) begin
+        open <= 1'b0;
+      end
+      if (ends_early) begin
+        filling <= 1'b1;
+      end else if (at_last || unmatched) begin
+        filling <= 1'b0;
+      end
+      if (defer) begin
+        deferred <= 1'b1;
+      end else if (replay) begin
+        deferred <= 1'b0;
+      end
+    end
+  end
+
+  // position of the RE in the input register
   always_ff @(posedge clk) begin
     if (reset) begin
       in_valid <= 1'b0;
       in_first <= 1'b0;
     end else begin
-      in_valid <= transfer;
-      in_first <= transfer && re_first;
+      in_valid <= take;
+      in_first <= take_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      if (re_first) begin
+    if (take) begin
+      if (take_first) begin
         in_subcarrier <= '0;
         in_rb <= '0;
         in_group <= '0;
@@ -97,18 +174,20 @@ module chest_fe_input
     if (reset) begin
       symbol_start <= 1'b0;
       symbol_accepted <= 1'b0;
+      symbol_ended <= 1'b0;
     end else begin
-      symbol_start <= transfer && re_first;
-      symbol_accepted <= transfer && re_last;
+      symbol_start <= take_first;
+      symbol_accepted <= at_last;
+      symbol_ended <= take_re_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (transfer && re_first) begin
-      symbol_carrier <= re_carrier;
-      symbol_frame <= re_frame;
-      symbol_slot <= re_slot;
-      symbol_number <= re_symbol;
+    if (take_first) begin
+      symbol_carrier <= replay ? held_carrier : re_carrier;
+      symbol_frame <= replay ? held_frame : re_frame;
+      symbol_slot <= replay ? held_slot : re_slot;
+      symbol_number <= replay ? held_symbol : re_symbol;
     end
   end
 
@@ -117,7 +196,7 @@ module chest_fe_input
     if (reset) begin
       known <= 1'b1;
       matched <= 1'b0;
-    end else if (transfer && re_first) begin
+    end else if (take_first) begin
       known <= 1'b0;
       matched <= 1'b0;
     end else if (match_valid) begin
@@ -142,9 +221,11 @@ module chest_fe_input
   // one match a symbol, while the symbol is in progress
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) match_valid |-> !known);
 
+  // a symbol starts only once the one before is whole or unmatched
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) take_first |-> !open || unmatched);
+
   // last RE and last pilot of the symbol
   logic [8:0]  rbs;
-  logic [11:0] last_re;
   logic [11:0] before_last_re;
   logic [8:0]  last_rb;
 
@@ -160,13 +241,13 @@ module chest_fe_input
   // the next RE is the last one when count reaches 12 N_RB - 1
   logic next_last;
 
-  assign next_last = transfer ? !re_first && count == before_last_re : count == last_re;
+  assign next_last = take ? !take_first && count == before_last_re : count == last_re;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b1;
     end else begin
-      ready <= !(pace_hold && matched && !(transfer && re_first) && next_last);
+      ready <= !(pace_hold && matched && !take_first && next_last);
     end
   end
 
@@ -177,11 +258,11 @@ module chest_fe_input
   assign next_pilot = in_subcarrier == 4'd0 || in_subcarrier == 4'd4 || in_subcarrier == 4'd8;
 
   // a symbol's first RE or a pilot that may be kept, for the unit's root gate
-  assign arriving = transfer && (re_first || (next_pilot && !(known && !matched)));
+  assign arriving = take && (take_first || (next_pilot && !unmatched));
 
   chest_clock_gate u_data_gate (
     .clk,
-    .enable((transfer && !re_first && next_pilot && !(known && !matched)) | reset),
+    .enable((port_inside && next_pilot && !unmatched) | reset),
     .test_enable(scan_en),
     .gated_clock(data_clock)
   );

@@ -24,6 +24,7 @@ module chest_seq
   input  logic [6:0]                  symbol_slot,
   input  logic [3:0]                  symbol_number,
   input  logic                        symbol_accepted,
+  input  logic                        symbol_ended,
   output logic                        match_valid,
   output fe_match_t                   match,
   output logic                        pace_hold,
@@ -128,14 +129,13 @@ module chest_seq
   logic [CONTEXTS-1:0] current_ends;
   logic [13:0]         current_words;
   logic                count_ready;
-  logic                count_late;
 
   chest_seq_match u_match (
     .clk,
     .reset,
     .scan_en,
     .symbol_start,
-    .symbol_accepted,
+    .symbol_ended,
     .symbol_carrier,
     .symbol_frame,
     .symbol_slot,
@@ -163,8 +163,7 @@ module chest_seq
     .current_starts,
     .current_ends,
     .current_words,
-    .count_ready,
-    .count_late
+    .count_ready
   );
 
   // descriptors and pacing
@@ -179,7 +178,6 @@ module chest_seq
     .current_ends,
     .current_words,
     .count_ready,
-    .count_late,
     .symbol_start,
     .symbol_accepted,
     .set_valid,

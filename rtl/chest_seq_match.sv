@@ -18,7 +18,7 @@ module chest_seq_match
   input  logic                                  reset,
   input  logic                                  scan_en,
   input  logic                                  symbol_start,
-  input  logic                                  symbol_accepted,
+  input  logic                                  symbol_ended,
   input  logic [1:0]                            symbol_carrier,
   input  logic [9:0]                            symbol_frame,
   input  logic [6:0]                            symbol_slot,
@@ -46,8 +46,7 @@ module chest_seq_match
   output logic [CONTEXTS-1:0]                   current_starts,
   output logic [CONTEXTS-1:0]                   current_ends,
   output logic [13:0]                           current_words,
-  output logic                                  count_ready,
-  output logic                                  count_late
+  output logic                                  count_ready
 );
 
   function automatic logic [2:0] slot_mod5(input logic [6:0] value);
@@ -112,21 +111,21 @@ module chest_seq_match
     end
   end
 
-  // A symbol whose last RE has been taken by step 4 is outside the
-  // specification and shorter than the steps. We treat it as unmatched: it
-  // changes no context and loads an empty match. Its match reaches the front
-  // end only while no later symbol has started, because the front end reads
-  // the match of the symbol in progress.
+  // A symbol that has ended by step 4, by its last RE or by a first RE that
+  // waits behind it, is outside the specification and shorter than the steps.
+  // We treat it as unmatched: it changes no context and loads an empty match.
+  // Its match reaches the front end only while no later symbol has started,
+  // because the front end reads the match of the symbol in progress.
   always_ff @(posedge clk) begin
     if (reset) begin
       ended <= 1'b0;
     end else begin
-      ended <= symbol_accepted || (ended && !symbol_start);
+      ended <= symbol_ended || (ended && !symbol_start);
     end
   end
 
   assign later = symbol_start || stage2 || stage3;
-  assign commit = stage4 && !(later || ended || symbol_accepted);
+  assign commit = stage4 && !(later || ended || symbol_ended);
   assign match_valid = match_live && !symbol_start;
 
   always_ff @(posedge clk) begin
@@ -401,29 +400,15 @@ module chest_seq_match
   end
 
   // The count is ready when no symbol start is in the steps or the sums
-  // behind it, so it is that of the latest symbol. A matched symbol whose last
-  // RE comes before its count (five to seven REs) is counted once the count
-  // is in place, by a late pulse.
-  logic match_settled;
-  logic words_settled;
-  logic owed;
-
+  // behind it, so it is that of the latest symbol. The front end completes a
+  // matched symbol to 12 N_RB positions, so its end never comes before the count.
   always_ff @(posedge clk) begin
     if (reset) begin
       count_ready <= 1'b0;
-      match_settled <= 1'b1;
-      words_settled <= 1'b1;
-      owed <= 1'b0;
     end else begin
       count_ready <= current_matched && !(later || stage4 || stage5 || sum_ready);
-      match_settled <= !later;
-      words_settled <= !(stage4 || stage5 || sum_ready);
-      owed <= (owed && !words_settled)
-              || (symbol_accepted && !symbol_start && match_settled && current_matched && !words_settled);
     end
   end
-
-  assign count_late = owed && words_settled;
 
   // views of the current symbol
   always_comb begin

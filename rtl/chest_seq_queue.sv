@@ -20,7 +20,6 @@ module chest_seq_queue
   input  logic [CONTEXTS-1:0] current_ends,
   input  logic [13:0]         current_words,
   input  logic                count_ready,
-  input  logic                count_late,
   input  logic                symbol_start,
   input  logic                symbol_accepted,
   input  logic                set_valid,
@@ -180,9 +179,7 @@ module chest_seq_queue
   logic        hold_words;
   logic        hold_other;
 
-  // A one-RE symbol starts in the cycle in which it is accepted, so the count
-  // in place is not its own.
-  assign accepted = (symbol_accepted && !symbol_start && count_ready) || count_late;
+  assign accepted = symbol_accepted && count_ready;
   assign accepted_words = accepted ? current_words : '0;
   assign unissued_empty = unissued == '0;
   assign outstanding_empty = outstanding == '0;
@@ -311,9 +308,9 @@ module chest_seq_queue
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(desc_pop && count == '0));
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(set_valid && !set_found));
 
-  // a symbol's words are counted once, from its own count
+  // a matched symbol is whole only once its count is in place
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
-    !(count_late && symbol_accepted && !symbol_start && count_ready));
+    symbol_accepted && current_matched |-> count_ready);
 
   // A matched symbol is taken only once the previous matrix of every context
   // that it starts has been computed, and of every context that it ends has
