@@ -8,7 +8,8 @@
 // by re_last or by the next re_first, is completed with positions that carry
 // no RE while re_ready is low, so the units behind see a whole symbol. A first
 // RE that ends a symbol early waits in a register until then. A symbol that
-// ends within three cycles of its first RE is unmatched and left as it is.
+// ends within three cycles of its first RE at the port is unmatched, and one on
+// a carrier without RBs is never completed.
 
 module chest_fe_input
   import chest_pkg::*;
@@ -69,6 +70,7 @@ module chest_fe_input
   logic unmatched;
   logic [2:0] age;
   logic young;
+  logic sized;
 
   assign re_ready = ready && !filling && !deferred && !reset;
   assign transfer = re_valid && re_ready;
@@ -76,6 +78,7 @@ module chest_fe_input
   // what the RE or position taken in this cycle is
   logic [11:0] count;
   logic [11:0] last_re;
+  logic [8:0]  rbs;
   logic [1:0]  held_carrier;
   logic [9:0]  held_frame;
   logic [6:0]  held_slot;
@@ -87,7 +90,8 @@ module chest_fe_input
   assign defer = transfer && re_first && open && !unmatched && !young;
   assign port_first = transfer && re_first && !defer;
   assign port_inside = transfer && !re_first && open;
-  assign fill_step = filling && known && matched && ready;
+  assign sized = rbs != '0;
+  assign fill_step = filling && known && matched && sized && ready;
   assign replay = deferred && !filling;
   assign take_first = port_first || replay;
   assign take = take_first || port_inside || fill_step;
@@ -113,15 +117,15 @@ module chest_fe_input
       deferred <= 1'b0;
       age <= '0;
     end else begin
-      age <= {age[1:0], take_first};
+      age <= {age[1:0], port_first};
       if (take_first && !take_re_last) begin
         open <= 1'b1;
-      end else if (at_last || (take_re_last && !ends_early) || (filling && unmatched)) begin
+      end else if (at_last || (take_re_last && !ends_early) || (filling && (unmatched || !sized))) begin
         open <= 1'b0;
       end
       if (ends_early) begin
         filling <= 1'b1;
-      end else if (at_last || unmatched) begin
+      end else if (at_last || unmatched || !sized) begin
         filling <= 1'b0;
       end
       if (defer) begin
@@ -178,13 +182,22 @@ module chest_fe_input
     end else begin
       symbol_start <= take_first;
       symbol_accepted <= at_last;
-      symbol_ended <= take_re_last;
+      symbol_ended <= take_re_last && !ends_early;
+    end
+  end
+
+  // The carrier is reset so that the last-RE compare never reads an unknown
+  // N_RB before the first symbol.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      symbol_carrier <= '0;
+    end else if (take_first) begin
+      symbol_carrier <= replay ? held_carrier : re_carrier;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take_first) begin
-      symbol_carrier <= replay ? held_carrier : re_carrier;
       symbol_frame <= replay ? held_frame : re_frame;
       symbol_slot <= replay ? held_slot : re_slot;
       symbol_number <= replay ? held_symbol : re_symbol;
@@ -222,10 +235,9 @@ module chest_fe_input
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) match_valid |-> !known);
 
   // a symbol starts only once the one before is whole or unmatched
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) take_first |-> !open || unmatched);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) take_first |-> !open || unmatched || young);
 
   // last RE and last pilot of the symbol
-  logic [8:0]  rbs;
   logic [11:0] before_last_re;
   logic [8:0]  last_rb;
 
