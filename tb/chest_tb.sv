@@ -212,6 +212,12 @@ module chest_tb;
   int     latency_ambiguous = 0;
   int     latency_max = 0;
 
+  // Symbols outside the specification
+  bit     re_out_of_spec = 1'b0;
+  bit     re_may_wait = 1'b0;
+  bit     previous_out_of_spec = 1'b0;
+  int     latency_unjudged = 0;
+
   // Back-pressure
   logic [31:0] est_random = '0;
   logic [31:0] cov_random = '0;
@@ -245,6 +251,8 @@ module chest_tb;
                reset_reads[0], reset_reads[1], reset_reads[2]);
     $display("latency: %0d symbols checked, max %0d cycles, %0d with est_ready low, %0d not attributable",
              latency_checked, latency_max, latency_stalled, latency_ambiguous);
+    if (latency_unjudged > 0)
+      $display("latency: %0d symbols outside the specification not judged", latency_unjudged);
     rate = 0.0;
     if (estimate_transfers > 0)
       rate = 1000.0 * estimate_transfers / (last_estimate_cycle - first_estimate_cycle + 1);
@@ -322,6 +330,8 @@ module chest_tb;
     command.pilot_base = 0;
     command.async_first = 0;
     command.async_count = 0;
+    command.out_of_spec = 1'b0;
+    command.open_end = 1'b0;
     return command;
   endfunction
 
@@ -354,6 +364,8 @@ module chest_tb;
     logic [127:0] wide;
     bit          ok;
     bit          seen_end;
+    int          last;
+    int          open_line;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -363,6 +375,7 @@ module chest_tb;
     line_number = 0;
     async_first = 0;
     seen_end = 1'b0;
+    open_line = 0;
     while ($fgets(text, file) != 0) begin
       line_number++;
       words = split_words(text);
@@ -398,9 +411,10 @@ module chest_tb;
           command.kind = COMMAND_WAIT;
           ok = words.size() == 2 && parse_decimal(words[1], command.count);
         end
-        "sym": begin
+        "sym", "badsym": begin
           command.kind = COMMAND_SYMBOL;
-          ok = words.size() == 7;
+          command.out_of_spec = words[0] == "badsym";
+          ok = words.size() == (command.out_of_spec ? 8 : 7);
           if (ok) begin
             ok &= parse_decimal(words[1], command.carrier);
             ok &= parse_decimal(words[2], command.frame);
@@ -409,7 +423,12 @@ module chest_tb;
             ok &= parse_decimal(words[5], command.nre);
             ok &= parse_decimal(words[6], command.gap);
             ok &= command.carrier < 4 && command.frame < 1024 && command.slot < 128 && command.symbol < 14;
-            ok &= command.nre > 0 && (command.nre % 12 == 0 || command.nre < 12);
+            if (command.out_of_spec) begin
+              ok &= parse_decimal(words[7], last) && last < 2 && command.nre > 0;
+              command.open_end = last == 0;
+            end else begin
+              ok &= command.nre > 0 && (command.nre % 12 == 0 || command.nre < 12);
+            end
           end
           command.pilot_base = pilots.size();
           command.async_first = async_first;
@@ -436,6 +455,7 @@ module chest_tb;
               end
           end
           async_first = asyncs.size();
+          open_line = command.open_end ? command.line : 0;
         end
         "async": begin
           action = empty_async(line_number);
@@ -501,6 +521,8 @@ module chest_tb;
       fatal($sformatf("%s has no end command", path));
     else if (async_first != asyncs.size())
       fatal($sformatf("%s: async commands with no symbol after them", path));
+    else if (open_line > 0)
+      fatal($sformatf("%s line %0d: symbol without re_last and no symbol after it", path, open_line));
   endtask
 
   task automatic load_estimates(string path);
@@ -541,8 +563,10 @@ module chest_tb;
           ok &= parse_decimal(words[3], estimate.rb);
           ok &= parse_decimal(words[4], estimate.sc);
           ok &= parse_decimal(words[5], estimate.last);
-          ok &= parse_hex(words[6], 32, 1'b1, wide);
-          estimate.data = wide;
+          estimate.free = words[6] == "x";
+          if (!estimate.free)
+            ok &= parse_hex(words[6], 32, 1'b1, wide);
+          estimate.data = estimate.free ? '0 : wide;
         end
         estimates.push_back(estimate);
       end
@@ -590,8 +614,10 @@ module chest_tb;
           ok &= parse_decimal(words[1], matrix.coreset);
           ok &= parse_decimal(words[2], matrix.beat);
           ok &= parse_decimal(words[3], matrix.last);
-          ok &= parse_hex(words[4], 16, 1'b1, wide);
-          matrix.data = wide[63:0];
+          matrix.free = words[4] == "x";
+          if (!matrix.free)
+            ok &= parse_hex(words[4], 16, 1'b1, wide);
+          matrix.data = matrix.free ? '0 : wide[63:0];
         end
         matrices.push_back(matrix);
       end
@@ -658,6 +684,7 @@ module chest_tb;
       "workload", "one_carrier", "idle", "occasions", "short_symbol", "overlap": return READY_NONE;
       "stalls":                                       return READY_STALLS;
       "covblock":                                     return READY_COVBLOCK;
+      "wrong_size":                                   return READY_NONE;
       default:                                        return READY_RANDOM;
     endcase
   endfunction
@@ -811,14 +838,21 @@ module chest_tb;
     cov_holding = 1'b0;
   endtask
 
+  task automatic push_pending(pending_symbol_t entry);
+    pending.push_back(entry);
+    if (pending.size() > PENDING_LIMIT)
+      void'(pending.pop_front());
+  endtask
+
   task automatic monitor_re();
     pending_symbol_t entry;
     re_taken = re_valid === 1'b1 && re_ready === 1'b1;
     if (checks_on && $isunknown(re_ready))
       fail("re_ready is unknown");
-    // Only the last RE of a symbol may meet re_ready low, apart from a few edges around a reset
+    // Only the last RE of a symbol may meet re_ready low, apart from a few edges around a reset. A symbol outside
+    // the specification may be held anywhere, and the first RE after it waits while the block completes it.
     if (checks_on && re_valid === 1'b1 && re_ready === 1'b0 && re_last !== 1'b1 && rst_n === 1'b1 &&
-        reset_high_edges > RESET_SETTLE_EDGES)
+        !re_may_wait && reset_high_edges > RESET_SETTLE_EDGES)
       fail("re_ready low on an RE that is not the last of its symbol");
     if (re_valid === 1'b1 && !re_taken && !in_reset) begin
       re_held_cycles++;
@@ -834,13 +868,14 @@ module chest_tb;
     note_progress();
     if (in_reset)
       fail("RE transferred while the clk domain is in reset");
-    if (re_last === 1'b1) begin
+
+    // A symbol outside the specification may end before re_last, or without it, so it is pending from its first RE
+    if (re_out_of_spec ? re_first === 1'b1 : re_last === 1'b1) begin
       entry.carrier = int'(re_carrier);
       entry.symbol = int'(re_symbol);
       entry.cycle = cycle;
-      pending.push_back(entry);
-      if (pending.size() > PENDING_LIMIT)
-        void'(pending.pop_front());
+      entry.judged = !re_out_of_spec;
+      push_pending(entry);
     end
   endtask
 
@@ -855,11 +890,11 @@ module chest_tb;
     estimate_index++;
     if (est_carrier !== 2'(expected.carrier) || est_coreset !== 2'(expected.coreset) ||
         est_symbol !== 4'(expected.symbol) || est_rb !== 9'(expected.rb) || est_sc !== 4'(expected.sc) ||
-        est_last !== 1'(expected.last) || est_data !== expected.data)
-      fail($sformatf("estimate mismatch at est.txt line %0d: got %0d %0d %0d %0d %0d %0d %h, expected %0d %0d %0d %0d %0d %0d %h",
+        est_last !== 1'(expected.last) || (!expected.free && est_data !== expected.data))
+      fail($sformatf("estimate mismatch at est.txt line %0d: got %0d %0d %0d %0d %0d %0d %h, expected %0d %0d %0d %0d %0d %0d %s",
                      expected.line, est_carrier, est_coreset, est_symbol, est_rb, est_sc, est_last, est_data,
                      expected.carrier, expected.coreset, expected.symbol, expected.rb, expected.sc, expected.last,
-                     expected.data));
+                     expected.free ? "x" : $sformatf("%h", expected.data)));
   endtask
 
   // A new symbol starts where carrier or symbol change or the position stops ascending
@@ -895,6 +930,8 @@ module chest_tb;
         // their latency is not judged
         if (candidates > 1) begin
           latency_ambiguous++;
+        end else if (!entry.judged) begin
+          latency_unjudged++;
         end else if (last_est_stall_cycle >= entry.cycle) begin
           latency_stalled++;
         end else begin
@@ -952,10 +989,11 @@ module chest_tb;
     expected = matrices[matrix_index];
     matrix_index++;
     if (cov_carrier !== 2'(expected.carrier) || cov_coreset !== 2'(expected.coreset) ||
-        cov_beat !== 2'(expected.beat) || cov_last !== 1'(expected.last) || cov_data !== expected.data)
-      fail($sformatf("covariance mismatch at cov.txt line %0d: got %0d %0d %0d %0d %h, expected %0d %0d %0d %0d %h",
+        cov_beat !== 2'(expected.beat) || cov_last !== 1'(expected.last) || (!expected.free && cov_data !== expected.data))
+      fail($sformatf("covariance mismatch at cov.txt line %0d: got %0d %0d %0d %0d %h, expected %0d %0d %0d %0d %s",
                      expected.line, cov_carrier, cov_coreset, cov_beat, cov_last, cov_data,
-                     expected.carrier, expected.coreset, expected.beat, expected.last, expected.data));
+                     expected.carrier, expected.coreset, expected.beat, expected.last,
+                     expected.free ? "x" : $sformatf("%h", expected.data)));
   endtask
 
   task automatic monitor_cov();
@@ -1260,7 +1298,9 @@ module chest_tb;
       else
         re_data = filler_word(command.carrier, command.symbol, index);
       re_first = index == 0;
-      re_last = index == command.nre - 1;
+      re_last = index == command.nre - 1 && !command.open_end;
+      re_out_of_spec = command.out_of_spec;
+      re_may_wait = command.out_of_spec || (index == 0 && previous_out_of_spec);
       re_carrier = 2'(command.carrier);
       re_frame = 10'(command.frame);
       re_slot = 7'(command.slot);
@@ -1280,6 +1320,8 @@ module chest_tb;
     re_valid = 1'b0;
     re_first = 1'b0;
     re_last = 1'b0;
+    re_may_wait = 1'b0;
+    previous_out_of_spec = command.out_of_spec;
   endtask
 
   task automatic wait_for_outputs();

@@ -40,6 +40,8 @@ package chest_tb_pkg;
     int            pilot_base;
     int            async_first;
     int            async_count;
+    bit            out_of_spec;
+    bit            open_end;
   } command_t;
 
   // Action started when RE number index of its symbol is offered
@@ -64,6 +66,7 @@ package chest_tb_pkg;
     int           sc;
     int           last;
     logic [127:0] data;
+    bit           free;
   } estimate_t;
 
   typedef struct {
@@ -74,6 +77,7 @@ package chest_tb_pkg;
     int          beat;
     int          last;
     logic [63:0] data;
+    bit          free;
   } covariance_t;
 
   // Symbol whose last RE has been transferred and whose estimates have not started
@@ -81,6 +85,7 @@ package chest_tb_pkg;
     int      carrier;
     int      symbol;
     longint  cycle;
+    bit      judged;
   } pending_symbol_t;
 
   typedef enum int {
