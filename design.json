@@ -97,7 +97,7 @@
    "+test=covblock",
    "+test=occasions +seed=5",
    "+test=selection +seed=6",
-   "+test=empty,short_symbol,overlap,response"
+   "+test=empty,short_symbol,overlap,response,wrong_size"
   ],
   "timescale": "1ps/1fs"
  },

@@ -55,6 +55,11 @@ def carrier_word(offset, n_rb, mu):
     return offset | n_rb << 12 | mu << 22
 
 
+def pilot_lines(count):
+    """Pilot subcarriers 1, 5 and 9 among the first count REs of a symbol."""
+    return 3 * (count // 12) + (count % 12 + 2) // 4
+
+
 def groups(*indices):
     return sum(1 << g for g in indices)
 
@@ -120,6 +125,7 @@ class Case:
         self.symbols = 0
         self.estimates = 0
         self.beats = 0
+        self.free_contexts = set()
 
     # commands
 
@@ -237,8 +243,60 @@ class Case:
                     estimates["sc"][n], estimates["last"][n], text))
             self.estimates += produced
         for beat in beats:
-            self.cov.append("%d %d %d %d %016x" % (beat["carrier"], beat["coreset"], beat["beat"],
-                                                  beat["last"], beat["data"]))
+            self.cov.append("%d %d %d %d %s" % (beat["carrier"], beat["coreset"], beat["beat"],
+                                               beat["last"], self.beat_data(beat)))
+        self.beats += len(beats)
+        return self.model.last_symbol
+
+    def beat_data(self, beat):
+        """cov_data of a beat, or x for the matrix of an occasion with a symbol outside the specification."""
+        if beat["context"] not in self.free_contexts:
+            return "%016x" % beat["data"]
+        if beat["last"]:
+            self.free_contexts.discard(beat["context"])
+        return "x"
+
+    def bad_symbol(self, carrier, frame, slot, symbol, count, gap=0, last=1):
+        """A symbol of count REs where its carrier has 12 N_RB, outside the specification.
+
+        Each covering CORESET gives the words of a full symbol with free data, and the matrix of the
+        occasion is free. The next matrix of the context is exact only with an averaging shift of 0.
+        last 0 leaves re_last off, so the symbol ends where the next one starts.
+        """
+        signal = self.signals[carrier]
+        self.model.symbol_start(carrier, frame, slot, symbol)
+        members = list(self.model.symbol_in_flight.members)
+        for k in members:
+            if self.model.contexts[k].held.average_shift:
+                raise AssertionError("%s: context %d averages over a free matrix" % (self.name, k))
+        y = signal.pilots(self.model, slot, symbol)
+        self.model.symbol_in_flight.y = y
+        estimates, beats = self.model.symbol_end()
+        self.free_contexts.update(members)
+        lines = pilot_lines(count)
+        if lines > len(y):
+            y = np.concatenate([y, channel.quantize(signal.noise(lines - len(y)))])
+        self.stim.append("badsym %d %d %d %d %d %d %d" % (carrier, frame, slot, symbol, count, gap, last))
+        self.stim.extend(arith.hex_re(y[:lines]))
+        self.symbols += 1
+
+        # the block completes a short symbol before it takes the next one
+        end = max(self.cycles + count * (gap + 1) + max(0, 12 * signal.n_rb - count), self.lanes_free - 12)
+        self.cycles = end
+        produced = 0 if estimates is None else len(estimates["rb"])
+        if produced:
+            self.lanes_free = max(end, self.lanes_free) + produced * self.slowdown * 4 / LANES
+        if produced or beats:
+            self.settled = max(self.settled, max(end, self.lanes_free) + LATENCY + (TRACKER_CYCLES if beats else 0))
+
+        for n in range(produced):
+            self.est.append("%d %d %d %d %d %d x" % (
+                estimates["carrier"], estimates["coreset"][n], estimates["symbol"], estimates["rb"][n],
+                estimates["sc"][n], estimates["last"][n]))
+        self.estimates += produced
+        for beat in beats:
+            self.cov.append("%d %d %d %d %s" % (beat["carrier"], beat["coreset"], beat["beat"], beat["last"],
+                                               self.beat_data(beat)))
         self.beats += len(beats)
         return self.model.last_symbol
 
@@ -1129,8 +1187,101 @@ def response():
     return case
 
 
+def wrong_size():
+    case = Case("wrong_size", 1414, "covered symbols whose RE count differs from 12 N_RB, between full symbols")
+    case.start("coefficient table, thresholds, two 24-RB carriers at 15 kHz and a context on symbol 3 of each")
+    for c in range(2):
+        case.carrier(c, 0, 24, 0, x=0.02, snr_db=20.0, amplitude=2000.0)
+
+    # An averaging shift of 0 makes every matrix depend on its own occasion alone, so the free
+    # matrix of an occasion with a bad symbol leaves the next one of its context exact.
+    def configure(duration):
+        for c in range(2):
+            case.context(c, cfg_word(c, coreset=c, first=3, duration=duration, bundle=3, contiguous=1, origin=0,
+                                     average_shift=0, cov_shift=2), groups(0, 1, 2, 3), 11 + c, occ_word(0, 0, 0))
+        case.write(ENABLE, 0x3)
+        case.wait(64)
+
+    def full(n, symbols=(3,)):
+        for symbol in symbols:
+            for c in range(2):
+                state = case.symbol(c, n // 10, n % 10, symbol)
+                assert len(state.members) == 1
+
+    configure(1)
+    case.phase("""slot 0 of carrier 0, then symbol 3 of slot 0 on carrier 1 with 5 REs (re_first on the first,
+    re_last on the fifth), then slots 1 to 3 of both carriers, all back to back at one RE a cycle""")
+    case.symbol(0, 0, 0, 3)
+    state = case.bad_symbol(1, 0, 0, 3, 5)
+    assert state.members == [1]
+    for n in (1, 2, 3):
+        full(n)
+
+    # Slot n holds the bad symbol, first in the slot on carrier 0 and second on carrier 1, and the full
+    # slot n + 1 follows. Every phase starts right after the full slot of the one before.
+    plan = [
+        (0, 5, 0, 1, "5 REs at full rate"),
+        (1, 6, 0, 1, "6 REs at full rate"),
+        (0, 7, 0, 1, "7 REs at full rate"),
+        (1, 8, 0, 1, "8 REs at full rate"),
+        (1, 5, 3, 1, "5 REs with 3 idle cycles between them"),
+        (0, 6, 9, 1, "6 REs with 9 idle cycles between them"),
+        (1, 8, 20, 1, "8 REs with 20 idle cycles between them"),
+        (0, 13, 0, 1, "13 REs"),
+        (1, 287, 0, 1, "287 REs, one short of 12 N_RB"),
+        (0, 289, 0, 1, "289 REs, re_last on the last one"),
+        (1, 588, 0, 1, "588 REs (12 N_RB + 300), re_last on the last one"),
+        (1, 85, 0, 0, "85 REs without re_last, ended by the next symbol's re_first"),
+        (0, 328, 0, 0, "328 REs (12 N_RB + 40) without re_last, ended by the next symbol's re_first"),
+    ]
+    n = 4
+    for c, count, gap, last, text in plan:
+        case.phase("""symbol 3 of carrier %d in slot %d: %s
+        between full symbols of both carriers in slots %d and %d, back to back
+        its words and matrix carry free data, and the rest is exact""" % (c, n, text, n - 1, n + 1))
+        frame, slot = n // 10, n % 10
+        if c == 1:
+            case.symbol(0, frame, slot, 3)
+        state = case.bad_symbol(c, frame, slot, 3, count, gap, last)
+        assert state.members == [c]
+        if c == 0:
+            case.symbol(1, frame, slot, 3)
+        full(n + 1)
+        n += 2
+
+    case.phase("""symbols 7 and 8, which no context covers, with 13 REs on carrier 0, 300 on carrier 1 and
+    40 without re_last on carrier 0, between full symbols: no estimate, and the rest is exact""")
+    frame, slot = (n - 1) // 10, (n - 1) % 10
+    for c, symbol, count, last in ((0, 7, 13, 1), (1, 7, 300, 1), (0, 8, 40, 0)):
+        state = case.bad_symbol(c, frame, slot, symbol, count, 0, last)
+        assert not state.members
+    full(n)
+    n += 1
+    case.settle()
+    case.write(ENABLE, 0)
+    case.settle()
+
+    configure(2)
+    case.phase("""occasions of symbols 3 and 4: symbol 3 of carrier 0 in slot %d has 7 REs, its symbol 4
+    is full and exact, and only the matrix of that occasion is free""" % (n + 1))
+    full(n, (3, 4))
+    frame, slot = (n + 1) // 10, (n + 1) % 10
+    state = case.bad_symbol(0, frame, slot, 3, 7)
+    assert state.members == [0]
+    case.symbol(1, frame, slot, 3)
+    for c in range(2):
+        case.symbol(c, frame, slot, 4)
+    full(n + 2, (3, 4))
+    case.settle()
+    case.write(ENABLE, 0)
+    case.settle()
+    case.read(STATUS, mask=0x1_0FFF, expect=0x1_0000)
+    case.end()
+    return case
+
+
 RUNS = [workload, one_carrier, idle, stalls, segments, fullscale, apb, resets, covblock, occasions, selection, empty,
-        short_symbol, overlap, response]
+        short_symbol, overlap, response, wrong_size]
 
 
 USED_SETS = None

@@ -49,8 +49,8 @@ STIM_PATTERNS = [
     r"phase \d+",
     r"end",
 ]
-EST_PATTERN = r"[0-3] [0-3] \d{1,2} \d{1,3} \d{1,2} [01] [0-9a-f]{32}"
-COV_PATTERN = r"[0-3] [0-3] [0-3] [01] [0-9a-f]{16}"
+EST_PATTERN = r"[0-3] [0-3] \d{1,2} \d{1,3} \d{1,2} [01] ([0-9a-f]{32}|x)"
+COV_PATTERN = r"[0-3] [0-3] [0-3] [01] ([0-9a-f]{16}|x)"
 
 
 def check_case(lines_stim, lines_est, lines_cov):
@@ -73,6 +73,18 @@ def check_case(lines_stim, lines_est, lines_cov):
                 problems.append("stim: bad RE count: %s" % line)
             # a symbol shorter than one RB lists the pilot subcarriers among its REs
             pilots = count // 4 if count >= 12 else (count + 2) // 4
+            block = lines_stim[index:index + pilots]
+            if len(block) != pilots or not all(re.fullmatch(r"[0-9a-f]{32}", row) for row in block):
+                problems.append("stim: pilot block of '%s' is short or malformed" % line)
+            index += pilots
+            continue
+        # a symbol outside the specification may have any RE count, and last 0 leaves re_last off
+        match = re.fullmatch(r"badsym [0-3] (\d+) (\d+) (\d+) (\d+) (\d+) ([01])", line)
+        if match:
+            count = int(match.group(4))
+            if count < 1:
+                problems.append("stim: bad RE count: %s" % line)
+            pilots = 3 * (count // 12) + (count % 12 + 2) // 4
             block = lines_stim[index:index + pilots]
             if len(block) != pilots or not all(re.fullmatch(r"[0-9a-f]{32}", row) for row in block):
                 problems.append("stim: pilot block of '%s' is short or malformed" % line)
@@ -357,6 +369,17 @@ class Cases(unittest.TestCase):
         self.assertTrue(check_case(cut, est, cov))
         self.assertTrue(check_case(stim, est[:-1] + ["0 2 0 0 0 0 xyz"], cov))
         self.assertTrue(check_case(stim, est, cov[:2] + cov[3:]))
+
+    def test_check_fails_on_bad_symbol_lines(self):
+        stim = read_lines(CASES / "wrong_size" / "stim.txt")
+        est = read_lines(CASES / "wrong_size" / "est.txt")
+        cov = read_lines(CASES / "wrong_size" / "cov.txt")
+        self.assertEqual(check_case(stim, est, cov), [])
+        first = next(n for n, line in enumerate(stim) if line.startswith("badsym "))
+        self.assertTrue(check_case(stim[:first + 1] + stim[first + 2:], est, cov))
+        self.assertTrue(check_case(stim[:first] + [stim[first] + " 1"] + stim[first + 1:], est, cov))
+        free = next(n for n, line in enumerate(est) if line.endswith(" x"))
+        self.assertTrue(check_case(stim, est[:free] + [est[free][:-1] + "X"] + est[free + 1:], cov))
 
 
 if __name__ == "__main__":
