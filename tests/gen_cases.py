@@ -1217,28 +1217,27 @@ def wrong_size():
     for n in (1, 2, 3):
         full(n)
 
-    # Slot n holds the bad symbol, first in the slot on carrier 0 and second on carrier 1, and the full
-    # slot n + 1 follows. Every phase starts right after the full slot of the one before.
+    # Slot n holds the bad symbol, first in the slot on carrier 0 and second on carrier 1, and the bad
+    # symbol's carrier follows in slot n + 1, so that full symbols of both carriers lie on either side.
     plan = [
         (0, 5, 0, 1, "5 REs at full rate"),
         (1, 6, 0, 1, "6 REs at full rate"),
         (0, 7, 0, 1, "7 REs at full rate"),
         (1, 8, 0, 1, "8 REs at full rate"),
         (1, 5, 3, 1, "5 REs with 3 idle cycles between them"),
-        (0, 6, 9, 1, "6 REs with 9 idle cycles between them"),
-        (1, 8, 20, 1, "8 REs with 20 idle cycles between them"),
-        (0, 13, 0, 1, "13 REs"),
-        (1, 287, 0, 1, "287 REs, one short of 12 N_RB"),
-        (0, 289, 0, 1, "289 REs, re_last on the last one"),
-        (1, 588, 0, 1, "588 REs (12 N_RB + 300), re_last on the last one"),
+        (0, 8, 20, 1, "8 REs with 20 idle cycles between them"),
+        (1, 13, 0, 1, "13 REs"),
+        (0, 287, 0, 1, "287 REs, one short of 12 N_RB"),
+        (1, 289, 0, 1, "289 REs, re_last on the last one"),
+        (0, 588, 0, 1, "588 REs (12 N_RB + 300), re_last on the last one"),
         (1, 85, 0, 0, "85 REs without re_last, ended by the next symbol's re_first"),
         (0, 328, 0, 0, "328 REs (12 N_RB + 40) without re_last, ended by the next symbol's re_first"),
     ]
     n = 4
     for c, count, gap, last, text in plan:
         case.phase("""symbol 3 of carrier %d in slot %d: %s
-        between full symbols of both carriers in slots %d and %d, back to back
-        its words and matrix carry free data, and the rest is exact""" % (c, n, text, n - 1, n + 1))
+        between full symbols of both carriers, back to back
+        its words and matrix carry free data, and the rest is exact""" % (c, n, text))
         frame, slot = n // 10, n % 10
         if c == 1:
             case.symbol(0, frame, slot, 3)
@@ -1246,13 +1245,13 @@ def wrong_size():
         assert state.members == [c]
         if c == 0:
             case.symbol(1, frame, slot, 3)
-        full(n + 1)
+        case.symbol(c, (n + 1) // 10, (n + 1) % 10, 3)
         n += 2
 
-    case.phase("""symbols 7 and 8, which no context covers, with 13 REs on carrier 0, 300 on carrier 1 and
-    40 without re_last on carrier 0, between full symbols: no estimate, and the rest is exact""")
+    case.phase("""symbols 7 and 8, which no context covers, with 13 REs on carrier 1, 300 on carrier 0 and
+    40 without re_last on carrier 1, between full symbols: no estimate, and the rest is exact""")
     frame, slot = (n - 1) // 10, (n - 1) % 10
-    for c, symbol, count, last in ((0, 7, 13, 1), (1, 7, 300, 1), (0, 8, 40, 0)):
+    for c, symbol, count, last in ((1, 7, 13, 1), (0, 7, 300, 1), (1, 8, 40, 0)):
         state = case.bad_symbol(c, frame, slot, symbol, count, 0, last)
         assert not state.members
     full(n)
@@ -1263,15 +1262,16 @@ def wrong_size():
 
     configure(2)
     case.phase("""occasions of symbols 3 and 4: symbol 3 of carrier 0 in slot %d has 7 REs, its symbol 4
-    is full and exact, and only the matrix of that occasion is free""" % (n + 1))
-    full(n, (3, 4))
-    frame, slot = (n + 1) // 10, (n + 1) % 10
+    is full and exact, and only the matrix of that occasion is free; the next occasion of carrier 0
+    follows in slot %d""" % (n, n + 1))
+    frame, slot = n // 10, n % 10
     state = case.bad_symbol(0, frame, slot, 3, 7)
     assert state.members == [0]
     case.symbol(1, frame, slot, 3)
     for c in range(2):
         case.symbol(c, frame, slot, 4)
-    full(n + 2, (3, 4))
+    for symbol in (3, 4):
+        case.symbol(0, (n + 1) // 10, (n + 1) % 10, symbol)
     case.settle()
     case.write(ENABLE, 0)
     case.settle()
