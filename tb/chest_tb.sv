@@ -850,7 +850,8 @@ module chest_tb;
     if (checks_on && $isunknown(re_ready))
       fail("re_ready is unknown");
     // Only the last RE of a symbol may meet re_ready low, apart from a few edges around a reset. A symbol outside
-    // the specification may be held anywhere, and the first RE after it waits while the block completes it.
+    // the specification may be held anywhere. The block completes it while the next RE waits, or the one after
+    // that when the next symbol's first RE ended it.
     if (checks_on && re_valid === 1'b1 && re_ready === 1'b0 && re_last !== 1'b1 && rst_n === 1'b1 &&
         !re_may_wait && reset_high_edges > RESET_SETTLE_EDGES)
       fail("re_ready low on an RE that is not the last of its symbol");
@@ -1300,7 +1301,7 @@ module chest_tb;
       re_first = index == 0;
       re_last = index == command.nre - 1 && !command.open_end;
       re_out_of_spec = command.out_of_spec;
-      re_may_wait = command.out_of_spec || (index == 0 && previous_out_of_spec);
+      re_may_wait = command.out_of_spec || (index < 2 && previous_out_of_spec);
       re_carrier = 2'(command.carrier);
       re_frame = 10'(command.frame);
       re_slot = 7'(command.slot);
