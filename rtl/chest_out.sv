@@ -246,19 +246,23 @@ module chest_out
   end
 
   // The estimate register and the position and sideband registers that go
-  // with it change only when a word enters, so they share one clock gate,
-  // whose enable is the only late select they see.
+  // with it change only when a word enters, so they share one clock gate. The
+  // gate opens for any word that may enter, and est_ready, which comes late
+  // from the port, selects at the registers, because the gate leads them by
+  // their own tree.
   logic data_clock;
 
   chest_clock_gate u_data_gate (
     .clk(gated_clock),
-    .enable(chosen.enter),
+    .enable(skid_count != '0 || arrive || reset),
     .test_enable(scan_en),
     .gated_clock(data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    est_data <= skid_count != '0 ? skid_oldest : arriving;
+    if (chosen.enter) begin
+      est_data <= skid_count != '0 ? skid_oldest : arriving;
+    end
   end
 
   for (genvar index = 0; index < 3; index++) begin : g_skid
@@ -406,19 +410,21 @@ module chest_out
       segment_read <= '0;
       fresh <= 1'b1;
       position_sc <= '0;
-    end else begin
+    end else if (chosen.enter) begin
       segment_read <= segment_read + 3'(segment_done);
       fresh <= segment_done;
       position_sc <= position_sc == 4'd11 ? 4'd0 : position_sc + 4'd1;
     end
-    position_rb <= position_sc == 4'd11 ? word_rb + 9'd1 : word_rb;
-    rbs_left <= position_sc == 4'd11 ? word_left - 9'd1 : word_left;
-    est_carrier <= current.carrier;
-    est_coreset <= current.coreset;
-    est_symbol <= current.symbol;
-    est_rb <= word_rb;
-    est_sc <= position_sc;
-    est_last <= current.last && segment_done;
+    if (chosen.enter) begin
+      position_rb <= position_sc == 4'd11 ? word_rb + 9'd1 : word_rb;
+      rbs_left <= position_sc == 4'd11 ? word_left - 9'd1 : word_left;
+      est_carrier <= current.carrier;
+      est_coreset <= current.coreset;
+      est_symbol <= current.symbol;
+      est_rb <= word_rb;
+      est_sc <= position_sc;
+      est_last <= current.last && segment_done;
+    end
   end
 
   assign est_valid = word_valid & ~reset;

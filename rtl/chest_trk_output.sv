@@ -98,15 +98,22 @@ module chest_trk_output
 
   assign load = (state == OUTPUT_WAIT) & read_return;
 
+  // cov_ready comes late from the port, so it selects at the registers and
+  // stays out of the gate's enable. The gate leads its 256 registers by their
+  // own tree, which left too little of the cycle after the input budget.
   chest_clock_gate u_beat_gate (
     .clk,
-    .enable(load | (valid & cov_ready)),
+    .enable(load | valid),
     .test_enable(scan_en),
     .gated_clock(beat_clock)
   );
 
   always_ff @(posedge beat_clock) begin
-    {later_beats, cov_data} <= load ? read_data : {64'd0, later_beats};
+    if (load) begin
+      {later_beats, cov_data} <= read_data;
+    end else if (cov_ready) begin
+      {later_beats, cov_data} <= {64'd0, later_beats};
+    end
   end
 
   // The context is decoded rather than used as an index, so that a number
