@@ -26,9 +26,8 @@ if {[info exists ::env(PRE_CTS_TCL)]} {
 clock_tree_synthesis {*}$cts_args
 
 # gates behind the ports in the plain cell
-# Some gate enables come from input ports within their budget, est_ready into
-# the output data gate, cov_ready into the covariance beat gate and the RE
-# handshake into the input data gate. The tree sizes such gates and their
+# A gate enable can come from an input port within its budget, as the RE
+# handshake does into the input data gate. The tree sizes such gates and their
 # copies to the DC cells, which ask 85 to 130 ps of enable setup at the slow
 # corner. The plain cell of about the same drive asks 40 to 75 ps, and the gates
 # keep it through repair, so that their registers stay on the leaf clock and
