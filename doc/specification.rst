@@ -359,7 +359,7 @@ Front end. ``closing``, which starts ``pilots_end``, is set when the symbol's la
 
 Latency and throughput. Each arrival term is the load condition of the register that carries the event, so every gate is open in the cycle in which its event first becomes visible, and no stage waits for its clock. Only edges that change no register are removed, so every unit behaves cycle for cycle as when free-running. The 24-cycle latency, the throughput and the estimates are unchanged.
 
-Ports. ``est_ready`` and ``cov_ready`` arrive late and cannot be known a cycle ahead. They matter only while a word waits at ``est_*`` or ``cov_*``. A waiting estimate word is an outstanding RE, which is work of the output stage, and a waiting covariance beat is output work of the tracker. ``re_valid`` reaches the front end's enable flop through the handshake in the same way as it already reaches the input data gate.
+Ports. ``est_ready`` and ``cov_ready`` arrive late and cannot be known a cycle ahead. They matter only while a word waits at ``est_*`` or ``cov_*``. A waiting estimate word is an outstanding RE, which is work of the output stage, and a waiting covariance beat is output work of the tracker. Below the root gates neither enters a gate enable. The gate of the estimate register and its sideband opens for every word that may enter, and the one of the covariance beat registers while a matrix is being sent, and the ready input selects at the registers whether they load or hold. Each gate leads its registers by the tree between them, which would leave a port-driven enable too little of the cycle after the 300 ps input budget. ``re_valid`` reaches the front end's enable flop through the handshake in the same way as it already reaches the input data gate.
 
 Tracker. The tracker's gate already follows the filtering. It opens with ``filter_start`` and closes after the last residual's write-back and the covariance output. Within a burst at LANES = 2 a residual comes every 8 cycles and takes 8 beats, so the products work throughout, and a finer enable would save nothing.
 
@@ -470,13 +470,13 @@ Clock tree and hold
 
 Each clock gets one tree, built after placement with its skew bounded at 30 ps, close to the spread of port registers around their mean arrival that sign-off allows at ASAP7. The tree uses RVT BUFx4, BUFx8 and BUFx12. Clock nets route on M4 to M7, so their wires are estimated with M5's resistance rather than the platform's default, which is about three times higher. The macro clock pins are on the ungated clock, and the builder hangs them on the register tree and balances them against the flops of their unit.
 
-The tree builder copies every clock gate, one copy beside each group of its registers, so that a copy reaches its registers through one or two buffer levels. A single gate would drive a subtree of its own and lead its registers by that subtree's delay, about 300 ps at the slow corner for a root gate, and every enable path into it would lose that much of the cycle. The gates whose enables come from ports (``re_valid``, ``est_ready`` and ``cov_ready`` into the input and output data gates) and the set selection, whose operands sit behind a second-level gate, missed setup that way. The root enable flops are leaves like the other flops and do not sit on the gate's input net. Their one-cycle-ahead enable logic fits into a cycle between leaves, but not into one that ends 300 ps early, while the short path from the enable flop to its gate still meets the gating check.
+The tree builder copies every clock gate, one copy beside each group of its registers, so that a copy reaches its registers through one or two buffer levels. A single gate would drive a subtree of its own and lead its registers by that subtree's delay, about 300 ps at the slow corner for a root gate, and every enable path into it would lose that much of the cycle. Enables from ports and the set selection, whose operands sit behind a second-level gate, miss setup that way. The root enable flops are leaves like the other flops and do not sit on the gate's input net. Their one-cycle-ahead enable logic fits into a cycle between leaves, but not into one that ends 300 ps early, while the short path from the enable flop to its gate still meets the gating check.
 
 After the tree the two SNR result registers of the set selection (``snr_hit`` and ``use_max``) get a clock buffer of their own, which delays their clock by at least 45 ps. Their tests take about 600 ps of multiplier rows and carry network from registers on the same unit clock, and the paths out of both have more than 100 ps to spare.
 
 After the tree the constraints are read again with propagated clocks, so the port budgets count from the mean clock arrival at the port registers.
 
-The gates whose enables come from input ports get the plain ICG cell right after the tree, and keep it. They are found by timing every path from an input port and taking the gates at its end: the input data gate behind the RE handshake, the output data gate behind ``est_ready``, the covariance beat gate behind ``cov_ready``, and their copies. The builder sizes them to the DC cells, which ask 85 to 130 ps of enable setup at the slow corner, while the plain cell of about the same drive asks 40 to 75 ps. With the plain cell the enables meet their budgets with the gates on the leaf clock, so the port registers behind them reach their clock with the other port registers (port skew limit 5% of the period). The release 1.0 flow instead gave the output data gate a late clock and took it out again in a clock ECO on the routed database (runs/eco-clock.rst).
+The gates whose enables come from input ports get the plain ICG cell right after the tree, and keep it. They are found by timing every path from an input port and taking the gates at its end, which are now the input data gate behind the RE handshake and its copies. The builder sizes them to the DC cells, which ask 85 to 130 ps of enable setup at the slow corner, while the plain cell of about the same drive asks 40 to 75 ps. With the plain cell the enables meet their budgets with the gates on the leaf clock, so the port registers behind them reach their clock with the other port registers (port skew limit 5% of the period). ``est_ready`` and ``cov_ready`` select at their registers instead of entering a gate enable (see Clock gating). The release 1.0 flow instead gave the output data gate a late clock and took it out again in a clock ECO on the routed database (runs/eco-clock.rst).
 
 Setup is repaired twice before the tree has to carry it. At placement, with ideal clocks, it is repaired with 25 ps in hand. The first pass's compressor paths run through six or seven full adders, a cell that comes in one size only, and the unshared part of their clock paths (about 200 ps at the slow corner, diverging at the copies of the first pass's root gate) costs about 20 ps under the 5% variation once the tree is built. Behind the tree setup is repaired again, aiming 10 ps past the clock, the margin that the block keeps at sign-off.
 
