@@ -39,6 +39,14 @@ if {!$failed} {
     repair_timing -hold -hold_margin $route_hold_margin
     detailed_placement
     check_placement -verbose
+
+    # An incremental route that ends clean stores no markers, and its report
+    # then repeats the first route's (GRT-1279). Those are dropped first, so
+    # the report holds this route's overflow alone.
+    set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$first_markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $first_markers
+    }
     set failed [catch {
         global_route -end_incremental -congestion_report_file $out/congestion.rpt
     } message]
