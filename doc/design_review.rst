@@ -271,7 +271,7 @@ These changes keep the function of the frozen RTL. Every run gives the same esti
 Mends at the ports
 ------------------
 
-Three rules of CHEST interface failed at the ports of release 1.0, each shown by an input sequence within (or, for M2, at the edge of) the specification. The mends change the RTL and were reviewed by working cases through the changed RTL and documents, with runs of their own and further cases at LANES = 2 and 4. The runs named are cases of the testbench. ``short_symbol``, ``overlap`` and ``response`` are played after ``empty`` in its run, because the sign-off command takes twelve runs at most.
+Three rules of CHEST interface failed at the ports of release 1.0, each shown by an input sequence within (or, for M2, at the edge of) the specification, and a fourth (M5) at the ports of release 1.1, with symbols outside the specification that still may not disturb the legal ones around them. The mends change the RTL and were reviewed by working cases through the changed RTL and documents, with runs of their own and further cases at LANES = 2 and 4. The runs named are cases of the testbench. ``short_symbol``, ``overlap``, ``response`` and ``wrong_size`` are played after ``empty`` in its run, because the sign-off command takes twelve runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +302,11 @@ Three rules of CHEST interface failed at the ports of release 1.0, each shown by
      - minor
      - The sentence now names the gates by the registers behind them.
      - CHEST specification, Clocks, resets and test
+   * - M5
+     - A symbol that a context covers and whose RE count differs from 12 x N_RB (five REs at full rate, a few REs with gaps, too many REs, or no ``re_last``) is matched at step 4 and gets a pilot stream that ends about five cycles after the previous one. The first pass restarts its set selection, the descriptor queue pairs every later descriptor with the next symbol's sets, the pacing never holds the short symbol's last position, so the next symbol writes the pilot-buffer half still being filtered, and without ``re_last`` the symbol never enters the pacing counts. Legal symbols around it come out wrong, late or never.
+     - serious
+     - The input stage ends a symbol at its 12 x N_RB-th position and drops later REs. A matched symbol that ends sooner is completed with positions that carry no RE while ``re_ready`` is low, and a first RE that ended it waits in a sideband register (runs/wrong-size-symbol.rst). A review of the first version found three faults, mended before layout: the start assertion fired on a ``re_first`` within three cycles, a symbol whose first RE had waited measured its three cycles from the replay, and a carrier with N_RB = 0 was completed to 4,096 positions.
+     - ``wrong_size``; an assertion in the input stage that a symbol starts only when the one before is whole or unmatched, and one in the queue that a matched symbol is whole only with its count in place
 
 Surviving mutants
 -----------------
@@ -364,6 +369,10 @@ These items came from the complete sign-off run of the frozen layout and the pow
      - serious
      - A clock ECO on the routed database takes the late buffers out and gives the gate and its copy the plain ICG cell (41 ps of enable setup instead of 86), which is narrower and stays in place, so only its nets are routed again. Six scan ends out of the earlier registers get one hold buffer each. The same change made before placement (trial skew-1) moved the whole layout and left a first-pass product register 30.1 ps short, which the ECO avoids. In the make signoff run of ``d5ea823`` nothing failed under the port skew row any more, and the row was removed. The release 1.1 flow makes the same cell choice in the tree stage, so the ECO is gone.
      - runs/eco-clock.rst, runs/make-signoff-5.rst, runs/first-pass-clock.rst
+   * - With the covered-symbol mend laid out, ``cov_ready`` into the covariance beat gate missed setup by 20.3 ps at sign-off and ``est_ready`` into the output data gate came to +8.1 ps. The builder had not copied the beat gate, whose one copy led its 256 registers by 190 ps, and the repair after the tree stopped on that path (-43 ps) before it reached a set-selection path that ended 15.5 ps short.
+     - serious
+     - ``est_ready`` and ``cov_ready`` no longer enter a gate enable. The two gates open for any word that may move, and the ready input selects at the registers whether they load or hold, which keeps every register's value cycle for cycle (runs/ready-gates.rst).
+     - runs/ready-gates.rst, every bench run with back-pressure (``stalls``, ``covblock``)
 
 Shared gate for the first pass's rows
 -------------------------------------
