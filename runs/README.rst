@@ -676,3 +676,53 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,457
      - `make-signoff-7 <make-signoff-7.rst>`_
+   * - wrong-size-symbol, covered symbols of the wrong size completed or cut to 12 x N_RB, with the new case wrong_size
+     - d411a6a (test) and ca7d268 (fix)
+     - RTL simulation, the twelve runs at LANES = 2 and four of them at LANES = 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `wrong-size-symbol <wrong-size-symbol.rst>`_
+   * - ws-1, the first version of the mend
+     - 85088ef
+     - views
+     - -11.1 flow
+     - -0.011
+     - +6.2 flow (fast)
+     - none
+     - 0
+     - -
+     - `ready-gates <ready-gates.rst>`_
+   * - ws-2, the mend after its review
+     - ca7d268
+     - views; sign-off slack
+     - -22.3 flow, -20.3 sign-off
+     - -0.044 flow
+     - +6.0 flow, +4.6 sign-off (fast)
+     - none
+     - 0
+     - -
+     - `ready-gates <ready-gates.rst>`_
+   * - ws-3, est_ready and cov_ready out of the gate enables
+     - 8504cf2
+     - global routing, stopped on a stale overflow marker
+     - -
+     - -
+     - -
+     - 1 track reported, 0 left
+     - -
+     - -
+     - `ready-gates <ready-gates.rst>`_
+   * - ws-3b, ws-3 from global routing with the stale markers dropped
+     - 07af8fa
+     - views; sign-off slack and electrical
+     - +3.8 flow, +10.2 sign-off
+     - 0
+     - +3.7 flow, +5.0 sign-off (fast)
+     - none
+     - 0
+     - 35,511
+     - `ready-gates <ready-gates.rst>`_
