@@ -311,7 +311,7 @@ Three rules of CHEST interface failed at the ports of release 1.0, each shown by
 Surviving mutants
 -----------------
 
-Five mutants of the draw of release 1.1 survived the benches (``make signoff`` of ``d53a5f4``, runs/make-signoff-7.rst). None changes what the ports show in the design as built (LANES = 2), so no test can catch it, and the reason is given below. Four of them survived release 1.0's draw too, under the numbers given in parentheses, and were then applied by hand to a copy of the RTL, where all twelve runs of that release passed with them. Where a reason rests on a timing margin, the margin was measured over all runs with a probe in a copy of the RTL.
+Six mutants of the draw of release 1.2 survived the benches (``make signoff`` of the release, runs/make-signoff-8.rst), the five of release 1.1 (111 is now 110) and number 99. None changes what the ports show in the design as built (LANES = 2), so no test can catch it, and the reason is given below. Four of them survived release 1.0's draw too, under the numbers given in parentheses, and were then applied by hand to a copy of the RTL, where all twelve runs of that release passed with them. Where a reason rests on a timing margin, the margin was measured over all runs with a probe in a copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +332,12 @@ Five mutants of the draw of release 1.1 survived the benches (``make signoff`` o
    * - 98 (99), control
      - ``chest_win.sv:185``: the preload in the last fetch stage left out of ``preload_in_flight``
      - At LANES = 2 a segment of R RBs lasts 24R cycles, while the next segment's preload needs at most five reads, and the first segment of a symbol waits for its sets, which come after every pilot of the symbol has been written. The preload is therefore always through the fetch stages before the switch is due (measured: in no switch of any run would the mutant have switched a cycle earlier). At LANES = 4 this argument does not hold, and the mutant also passed all twelve runs written for four lanes, so no run shows what the term guards there.
-   * - 111, control
-     - ``chest_seq_queue.sv:110``: ``fill`` of descriptor entry 2 stuck at 0, so that entry never takes its set
+   * - 110 (111 in release 1.1), control
+     - ``chest_seq_queue.sv:109``: ``fill`` of descriptor entry 2 stuck at 0, so that entry never takes its set
      - Entry 2 takes a set only if the symbol at the head is still being filtered when the youngest symbol's first set arrives. The pacing rule takes the middle symbol's last RE only once at most 5 earlier words are unissued (13 LANES/4 - 1 at LANES = 2, two cycles each), so the head is popped within about 14 cycles of that RE. The youngest symbol's first set comes at least 20 cycles after it (9 REs to its last pilot, 3 in the front end, 7 in set selection). A probe in a copy of the RTL saw no set go to entry 2 in any of the twelve runs (149, 360 and 0 to entries 0, 1 and 2), with at least 287 cycles between the head's pop and the first set of a symbol in entry 2.
+   * - 99, control
+     - ``chest_seq_pairs.sv:255``: ``count_valid`` stuck at 1 in the second load of the order flag of contexts 10 and 11, so the flag reloads whenever stage 3 holds row 11
+     - By reading the table pipeline: stage 3 latches row, lowest RB and counts on every table clock edge, so with ``count_valid`` low it holds row 11 only while the pipeline rests on the last pick, and the reload computes the flag from context 11's current groups and context 10's lowest RB from its last count. It differs from the flag in place only after context 11's groups or its carrier's N_RB have changed and before row 11's requested count has run. Both writes need context 11 (or every context) idle, and the register unit performs no access, an ENABLE write included, while the table is recomputed, so the flag is never read by a match in that window. This was not proved. The command's proof set it aside in release 1.1's run and left it a survivor, time-bounded, in this draw.
 
 Closure after the first full pass
 ---------------------------------

@@ -142,7 +142,7 @@ Data words pack antenna a in bits [32a+31:32a], with I in the low half and Q in 
 RE input
 --------
 
-The REs of one carrier symbol arrive in ascending subcarrier order from the carrier's RB 0, every RE of the symbol (12 x N_RB of that carrier), with ``re_first`` on the first and ``re_last`` on the last. ``re_carrier``, ``re_frame``, ``re_slot`` and ``re_symbol`` are read on the RE with ``re_first`` and must hold their value for the rest of the symbol. Carriers interleave symbol by symbol. A symbol with a different RE count, or a carrier with N_RB = 0, is outside this specification. The block then produces undefined estimates for that symbol and resynchronizes at the next ``re_first``. A symbol whose last RE is transferred at most three cycles after its first (one to four REs at full rate), or whose next ``re_first`` is transferred at most three cycles after its first RE, is taken as matching no CORESET: it produces no estimate, starts or ends no occasion and sets no REFUSED bit. Any other symbol of the wrong size is taken as 12 x N_RB REs: REs after the 12 x N_RB-th are accepted and dropped, and a symbol that ends sooner, by ``re_last`` or at the next ``re_first``, is completed inside the block while ``re_ready`` is low, so a matching symbol gives the estimate words and the occasion of a whole symbol, with undefined values.
+The REs of one carrier symbol arrive in ascending subcarrier order from the carrier's RB 0, every RE of the symbol (12 x N_RB of that carrier), with ``re_first`` on the first and ``re_last`` on the last. ``re_carrier``, ``re_frame``, ``re_slot`` and ``re_symbol`` are read on the RE with ``re_first`` and must hold their value for the rest of the symbol. Carriers interleave symbol by symbol. A symbol with a different RE count, or a carrier with N_RB = 0, is outside this specification. The block then produces undefined estimates for that symbol and resynchronizes at the next ``re_first``. A symbol whose last RE is transferred at most three cycles after its first (one to four REs at full rate), or whose next ``re_first`` is transferred at most three cycles after its first RE, is taken as matching no CORESET: it produces no estimate, starts or ends no occasion and sets no REFUSED bit. Any other symbol of the wrong size on a carrier with N_RB above 0 is taken as 12 x N_RB REs: REs after the 12 x N_RB-th are accepted and dropped, and a symbol that ends sooner, by ``re_last`` or at the next ``re_first``, is completed inside the block while ``re_ready`` is low, so a matching symbol gives the estimate words and the occasion of a whole symbol, with undefined values.
 
 ``re_ready`` is high in every cycle except in these cases:
 

@@ -85,7 +85,7 @@ Position counters give the RB and subcarrier of each RE. Pilot subcarriers 1, 5 
 
 The front end reads the match of the symbol in progress where the sequencer keeps it. The match changes when the next symbol has been matched, four cycles after that symbol's start, by which time every pilot of the symbol before has left the queue.
 
-The input stage ends a symbol by position, at its 12 x N_RB-th RE, and drops any RE after it until the next ``re_first``. Symbols of the wrong size are outside the specification, but the units behind the front end count on whole symbols: the first pass needs the spacing between pilot-stream ends that 288 REs or more give, the pacing acts on a symbol's last position, and the pilot-buffer half of the next symbol is safe only once the pacing has held that position. So a symbol that ends sooner, by ``re_last`` or by the next ``re_first``, is completed. ``re_ready`` goes low, and the input stage steps through the missing positions at one a cycle, with no RE and the data register left as it is, once the match says that the symbol is matched. The last position is held by the pacing like a last RE. A ``re_first`` that ends a symbol early has been transferred already, so its sideband waits in a small register and is taken as the next symbol's first RE once the completion ends. An unmatched symbol is not completed.
+The input stage ends a symbol by position, at its 12 x N_RB-th RE, and drops any RE after it until the next ``re_first``. Symbols of the wrong size are outside the specification, but the units behind the front end count on whole symbols: the first pass needs the spacing between pilot-stream ends that 288 REs or more give, the pacing acts on a symbol's last position, and the pilot-buffer half of the next symbol is safe only once the pacing has held that position. So a symbol that ends sooner, by ``re_last`` or by the next ``re_first``, is completed. ``re_ready`` goes low, and the input stage steps through the missing positions at one a cycle, with no RE and the data register left as it is, once the match says that the symbol is matched. The last position is held by the pacing like a last RE. A ``re_first`` that ends a symbol early has been transferred already, so its sideband waits in a small register and is taken as the next symbol's first RE once the completion ends. An unmatched symbol is not completed, and neither is one on a carrier with N_RB = 0.
 
 A symbol whose last RE is taken at most three cycles after its first (one to four REs at full rate) ends before its match is made. The sequencer takes it as unmatched: its match changes no context and holds no CORESET, and it does not reach the front end once a later symbol has started. A ``re_first`` within those three cycles starts the next symbol at once, and the earlier one is unmatched in the same way. Neither case is completed, so ``re_ready`` stays high. Every symbol start empties the pilot queue, which drops the RB 0 pilot that such a symbol can leave there.
 
