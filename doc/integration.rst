@@ -55,7 +55,7 @@ Every budget counts from the mean arrival of the block's clock at its port regis
      - 677.9 ps from the port to the first synchronizer stages, without clock latency
      - not timed
 
-Inputs are timed with a BUFx2_ASAP7_75t_R driver and 5 fF of load on every port, outputs with 5 fF. The ready and valid inputs (``est_ready``, ``cov_ready``, ``re_valid``) reach clock-gate enables inside the block and are its tightest inputs. In release 1.1 ``est_ready`` into the enable of the output data gate is the worst setup path at the typical and fast corners (+123.8 and +172.3 ps at sign-off), with the 300 ps budget taken in full. That gate, like every clock gate whose enable an input port reaches, is the plain gate cell placed by the tree builder, with no added clock delay.
+Inputs are timed with a BUFx2_ASAP7_75t_R driver and 5 fF of load on every port, outputs with 5 fF. The ready and valid inputs are the block's tightest inputs. ``re_valid`` reaches the enable of the input data gate, which is the plain gate cell placed by the tree builder, with no added clock delay. ``est_ready`` and ``cov_ready`` select at registers on the leaf clock. In release 1.2 ``est_ready`` into the pacing count of the sequencer is the worst setup path at the typical and fast corners (+122.5 and +167.9 ps at sign-off), with the 300 ps budget taken in full.
 
 Pins and placement
 ------------------
@@ -99,7 +99,7 @@ Full scan has 16 chains (``scan_in[i]`` to ``scan_out[i]``): 14 clocked by ``clk
 Power
 -----
 
-The block has one supply pair (VDD, VSS), reached from the chip's bumps through the M8 and M9 straps of the abstract. Standard-cell and macro power at the typical corner, on the routed netlist with activity from the testbench runs of each scenario (the power script in the ``make signoff`` run of release 1.1, runs/make-signoff-7.rst):
+The block has one supply pair (VDD, VSS), reached from the chip's bumps through the M8 and M9 straps of the abstract. Standard-cell and macro power at the typical corner, on the routed netlist with activity from the testbench runs of each scenario (the power script in the ``make signoff`` run of release 1.2, runs/make-signoff-8.rst):
 
 .. list-table::
    :header-rows: 1
@@ -110,37 +110,37 @@ The block has one supply pair (VDD, VSS), reached from the chip's bumps through 
      - ratio of standard cells to full load
      - bound
    * - full load (four FR2 carriers, back-to-back CORESETs)
-     - 41.31
+     - 42.34
      - 69.40
      - 1
      - reference
    * - one FR1 100 MHz carrier
-     - 11.13
+     - 12.07
      - 69.39
-     - 0.269
+     - 0.285
      - 0.40
    * - idle (clock running, no occasion)
-     - 4.91
+     - 5.88
      - 69.39
-     - 0.119
+     - 0.139
      - 0.15
 
 The macro figures come from the kit's Liberty views, which draw the same in every scenario. For the drop, the specification gives each macro 3.0 mW (256x128), 1.8 mW (256x64), 2.5 mW (64x256) and 1.2 mW (64x64) when enabled every cycle, and a tenth of that otherwise. ``make power`` writes the full reports (power by group and by unit, the ratios, the drop of each rail with its worst node and a drop map) into ``build/handoff/power``.
 
-The specification's static drop is 3% a rail at 1.25 times full-load power, shared between the block and the chip's grid above it. The block's grid assumes bumps on a 50 um pitch over the whole block, VDD and VSS alternating as a checkerboard, each bump feeding the M9 straps under a 25 um pad (``signoff/chest.bumps.toml`` lists the feed points). From those points the block's own drop is at most 1.53% at 1.25 times each scenario's power (VSS at full load), and 1.30% (VDD) at the workload's own power at sign-off, both in the release 1.1 run, so the chip's grid and bumps must hold their part to the rest of the 3%.
+The specification's static drop is 3% a rail at 1.25 times full-load power, shared between the block and the chip's grid above it. The block's grid assumes bumps on a 50 um pitch over the whole block, VDD and VSS alternating as a checkerboard, each bump feeding the M9 straps under a 25 um pad (``signoff/chest.bumps.toml`` lists the feed points). From those points the block's own drop is at most 1.54% at 1.25 times each scenario's power (VSS at full load), and 1.57% (VDD) at the workload's own power at sign-off, both in the release 1.2 run, so the chip's grid and bumps must hold their part to the rest of the 3%.
 
 Known limitations
 -----------------
 
-* Release 1.1 is signed off (``SIGNOFF PASS``, runs/make-signoff-7.rst). The items that the README lists as open concern margins inside the block and do not change the views.
+* Release 1.2 is signed off (``SIGNOFF PASS``, runs/make-signoff-8.rst). The items that the README lists as open concern margins inside the block and do not change the views.
 * The memory macros have typical timing views only, so every figure that involves them is an estimate with a 10% derate.
-* Fast-corner hold inside the block is +5.0 ps at sign-off (release 1.1). A chip that times the block flat with other parasitics may see a few picoseconds less.
+* Fast-corner hold inside the block is +5.0 ps at sign-off (release 1.2). A chip that times the block flat with other parasitics may see a few picoseconds less.
 * The three parasitics files of the hand-off are one extraction.
 
 Views
 -----
 
-The hand-off set is built with ``make handoff``. From a clean checkout this runs the whole layout flow, the GDS merge and the views, copies the files below into ``build/handoff``, checks that they agree with each other and writes ``manifest.txt``. None of these files is kept in the repository. On the layout of the release 1.1 run, with its views already written, the mode SDCs, the copies and the check took 28 seconds at ``THREADS=8``.
+The hand-off set is built with ``make handoff``. From a clean checkout this runs the whole layout flow, the GDS merge and the views, copies the files below into ``build/handoff``, checks that they agree with each other and writes ``manifest.txt``. None of these files is kept in the repository. On the layout of the release 1.2 run, with its views already written, the mode SDCs, the copies and the check took 25 seconds at ``THREADS=8``.
 
 .. list-table::
    :header-rows: 1

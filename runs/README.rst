@@ -726,3 +726,13 @@ One row a run that decided something. Figures come from the run's own reports; a
      - 0
      - 35,511
      - `ready-gates <ready-gates.rst>`_
+   * - make signoff of 1804f0b, release 1.2
+     - 1804f0b
+     - sign-off (SIGNOFF PASS, 30 passed) and every project script
+     - +3.8 flow, +10.2 sign-off
+     - 0
+     - +3.7 flow, +5.0 sign-off (fast)
+     - none
+     - 0
+     - 35,511
+     - `make-signoff-8 <make-signoff-8.rst>`_

@@ -55,7 +55,7 @@ On the mended RTL::
      - PASS
    * - ``workload``, ``stalls`` and ``covblock``, LANES = 4
      - not run
-     - PASS
+     - PASS, ``workload`` 1000.00 estimates a kcycle, latency 21
    * - probe cases of the review (twelve, LANES = 2)
      - not run
      - PASS but for the bad symbols' own latency, which the probe measures from the port
