@@ -142,13 +142,13 @@ Data words pack antenna a in bits [32a+31:32a], with I in the low half and Q in 
 RE input
 --------
 
-The REs of one carrier symbol arrive in ascending subcarrier order from the carrier's RB 0, every RE of the symbol (12 x N_RB of that carrier), with ``re_first`` on the first and ``re_last`` on the last. ``re_carrier``, ``re_frame``, ``re_slot`` and ``re_symbol`` are read on the RE with ``re_first`` and must hold their value for the rest of the symbol. Carriers interleave symbol by symbol. A symbol with a different RE count, or a carrier with N_RB = 0, is outside this specification. The block then produces undefined estimates for that symbol and resynchronizes at the next ``re_first``. A symbol whose last RE is transferred at most three cycles after its first (one to four REs at full rate), or whose next ``re_first`` is transferred at most three cycles after its first RE, is taken as matching no CORESET: it produces no estimate, starts or ends no occasion and sets no REFUSED bit. Any other symbol of the wrong size on a carrier with N_RB above 0 is taken as 12 x N_RB REs: REs after the 12 x N_RB-th are accepted and dropped, and a matching symbol that ends sooner, by ``re_last`` or at the next ``re_first``, is completed inside the block while ``re_ready`` is low, so it gives the estimate words and the occasion of a whole symbol, with undefined values.
+The REs of one carrier symbol arrive in ascending subcarrier order from the carrier's RB 0, every RE of the symbol (12 x N_RB of that carrier), with ``re_first`` on the first and ``re_last`` on the last. ``re_carrier``, ``re_frame``, ``re_slot`` and ``re_symbol`` are read on the RE with ``re_first`` and must hold their value for the rest of the symbol. Carriers interleave symbol by symbol. A symbol with a different RE count, or a carrier with N_RB = 0, is outside this specification. The block then produces undefined estimates for that symbol and resynchronizes at the next ``re_first``. A symbol whose last RE is transferred at most three cycles after its first (one to four REs at full rate), or whose next ``re_first`` is transferred at most three cycles after its first RE, is taken as matching no CORESET: it produces no estimate, starts or ends no occasion and sets no REFUSED bit. A symbol whose first RE waited inside the block (see ``re_ready``) is excepted, unless that RE also has ``re_last``. Any other symbol of the wrong size on a carrier with N_RB above 0 is taken as 12 x N_RB REs: REs after the 12 x N_RB-th are accepted and dropped, and a matching symbol that ends sooner, by ``re_last`` or at the next ``re_first``, is completed inside the block while ``re_ready`` is low, so it gives the estimate words and the occasion of a whole symbol, with undefined values.
 
 ``re_ready`` is high in every cycle except in these cases:
 
 * the clk domain is in reset (see Resets);
 * while the next RE to be transferred is the last RE of a symbol that matches a CORESET, if accepting it would break the latency bound below because estimates of earlier symbols still wait to leave, if the symbol starts an occasion of a context whose previous covariance matrix is still being computed, or if completing the symbol would finish an occasion of a context whose previous covariance matrix has not left yet;
-* after a symbol that ends before its 12 x N_RB-th RE and more than three cycles after its first, until the block has completed it, or has found that it matches no CORESET or lies on a carrier with N_RB = 0. Completion takes one cycle for each missing RE, and its last position is held as the second case holds a last RE. When the symbol was ended by the next ``re_first``, that RE has been transferred and waits inside the block.
+* after a symbol that ends before its 12 x N_RB-th RE and that the three-cycle rule above does not take as matching no CORESET, until the block has completed it, or has found that it matches no CORESET or lies on a carrier with N_RB = 0. Completion takes one cycle for each missing RE, and its last position is held as the second case holds a last RE. When the symbol was ended by the next ``re_first``, that RE has been transferred and waits inside the block.
 
 The first rule of the second case never applies at LANES = 4 with back-to-back symbols of equal size and ``est_ready`` high.
 

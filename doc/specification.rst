@@ -85,9 +85,9 @@ Position counters give the RB and subcarrier of each RE. Pilot subcarriers 1, 5 
 
 The front end reads the match of the symbol in progress where the sequencer keeps it. The match changes when the next symbol has been matched, four cycles after that symbol's start, by which time every pilot of the symbol before has left the queue.
 
-The input stage ends a symbol by position, at its 12 x N_RB-th RE, and drops any RE after it until the next ``re_first``. Symbols of the wrong size are outside the specification, but the units behind the front end count on whole symbols: the first pass needs the spacing between pilot-stream ends that 288 REs or more give, the pacing acts on a symbol's last position, and the pilot-buffer half of the next symbol is safe only once the pacing has held that position. So a symbol that ends sooner, by ``re_last`` or by the next ``re_first``, is completed. ``re_ready`` goes low, and the input stage steps through the missing positions at one a cycle, with no RE and the data register left as it is, once the match says that the symbol is matched. The last position is held by the pacing like a last RE. A ``re_first`` that ends a symbol early has been transferred already, so its sideband waits in a small register and is taken as the next symbol's first RE once the completion ends. An unmatched symbol is not completed, and neither is one on a carrier with N_RB = 0.
+The input stage ends a symbol by position, at its 12 x N_RB-th RE, and drops any RE after it until the next ``re_first``. Symbols of the wrong size are outside the specification, but the units behind the front end count on whole symbols: the first pass needs the spacing between pilot-stream ends that 288 REs or more give, the pacing acts on a symbol's last position, and the pilot-buffer half of the next symbol is safe only once the pacing has held that position. So a symbol that ends sooner, by ``re_last`` or by the next ``re_first``, is completed. ``re_ready`` goes low, and the input stage steps through the missing positions at one a cycle, with no RE and the data register left as it is, once the match says that the symbol is matched. The last position is held by the pacing like a last RE. A ``re_first`` that ends a symbol early has been transferred already, so its sideband waits in a small register and is taken as the next symbol's first RE once the completion ends. The three cycles below are not counted from such a replayed first RE. An unmatched symbol is not completed, and neither is one on a carrier with N_RB = 0.
 
-A symbol whose last RE is taken at most three cycles after its first (one to four REs at full rate) ends before its match is made. The sequencer takes it as unmatched: its match changes no context and holds no CORESET, and it does not reach the front end once a later symbol has started. A ``re_first`` within those three cycles starts the next symbol at once, and the earlier one is unmatched in the same way. Neither case is completed, so ``re_ready`` stays high. Every symbol start empties the pilot queue, which drops the RB 0 pilot that such a symbol can leave there.
+A symbol whose last RE is taken at most three cycles after its first (one to four REs at full rate) ends before its match is made. The sequencer takes it as unmatched: its match changes no context and holds no CORESET, and it does not reach the front end once a later symbol has started. A ``re_first`` within those three cycles starts the next symbol at once, and the earlier one is unmatched in the same way. Neither case is completed, so ``re_ready`` stays high. A symbol whose first RE waited in the register has no such cycles: it is matched as usual and completed however soon it ends, unless that first RE also carries ``re_last``, which ends it before its match. Every symbol start empties the pilot queue, which drops the RB 0 pilot that such a symbol can leave there.
 
 Each of the three CORESET slots of a symbol has a Gold generator (x1 and x2, 31 bits each) that advances two bits per pilot from its start pilot. Its start state is x1(N0) and x2(N0). For origin 0, N0 = 1600 + 6 x offset at pilot 0, and for origin 1, N0 = 1600 at the CORESET's lowest RB. x1(N0) depends only on the carrier offset. x2 is linear in c_init: with r(z) = z^N0 mod (z^31 + z^3 + z^2 + z + 1), x2(N0 + q) = sum over i of r_i x2(i + q). The sequencer's Gold offset engine computes x1(N0) and r for each carrier when its CARRIER register is written, by stepping both registers 64 bits a cycle. At a symbol start the jump needs only c_init, 31 further steps of x2 and an AND-XOR array, pipelined over 3 cycles.
 

@@ -9,7 +9,9 @@
 // no RE while re_ready is low, so the units behind see a whole symbol. A first
 // RE that ends a symbol early waits in a register until then. A symbol that
 // ends within three cycles of its first RE at the port is unmatched, and one on
-// a carrier without RBs is never completed.
+// a carrier without RBs is never completed. The three cycles are not counted
+// from a replayed first RE, so its symbol is completed however soon it ends,
+// unless that RE also carries re_last.
 
 module chest_fe_input
   import chest_pkg::*;

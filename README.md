@@ -16,7 +16,7 @@ Release 1.2 is commit `1804f0b`. `make signoff THREADS=8 SIGNOFF_JOBS=4` ran onc
 
     SIGNOFF PASS chest: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.2 mends a fourth rule of CHEST interface: a symbol of the wrong size that a context covers no longer puts the first pass, the descriptor queue, the pilot-buffer halves or the pacing counts out of step with the symbols around it. The input stage cuts every symbol at its 12 x N_RB-th RE and completes a matched symbol that ends sooner while `re_ready` is low, so that every unit behind it sees whole symbols (runs/wrong-size-symbol.rst). The testbench case `wrong_size` fails on release 1.1's RTL at LANES = 2 and 4 and passes now. Its first layouts missed setup at the slow corner, on `est_ready` and `cov_ready` into clock-gate enables and on a set-selection path that the repair did not reach, so the two ready inputs now select at their registers instead, and the global-route stage no longer reads the first route's overflow markers after the incremental route (runs/ready-gates.rst). Release 1.1's first-pass clock change and hold ECO stay as they were. Release 1.0's clock ECO, eco/eco_clock.tcl, is not run; it runs at `c8e53f8` (release 1.0, where it stands as flow/eco_clock.tcl), and runs/first-pass-clock.patch records the first-pass change as it stood before it came to main. Release 1.1 (`d53a5f4`) is recorded in runs/make-signoff-7.rst. Commits after `1804f0b` change documents only.
+Release 1.2 mends a fourth rule of CHEST interface: a symbol of the wrong size that a context covers no longer puts the first pass, the descriptor queue, the pilot-buffer halves or the pacing counts out of step with the symbols around it. The input stage cuts every symbol at its 12 x N_RB-th RE and completes a matched symbol that ends sooner while `re_ready` is low, so that every unit behind it sees whole symbols (runs/wrong-size-symbol.rst). The testbench case `wrong_size` fails on release 1.1's RTL at LANES = 2 and 4 and passes now. Its first layouts missed setup at the slow corner, on `est_ready` and `cov_ready` into clock-gate enables and on a set-selection path that the repair did not reach, so the two ready inputs now select at their registers instead, and the global-route stage no longer reads the first route's overflow markers after the incremental route (runs/ready-gates.rst). Release 1.1's first-pass clock change and hold ECO stay as they were. Release 1.0's clock ECO, eco/eco_clock.tcl, is not run; it runs at `c8e53f8` (release 1.0, where it stands as flow/eco_clock.tcl), and runs/first-pass-clock.patch records the first-pass change as it stood before it came to main. Release 1.1 (`d53a5f4`) is recorded in runs/make-signoff-7.rst. Commits after `1804f0b` change documents and one comment in the input stage's RTL. Synthesis of the commented RTL gave a netlist identical byte for byte to the release's.
 
 The hand-off set is built by `make handoff` into build/handoff: the routed database, DEF, GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the netlist with and without supply pins, the SDC of both modes, the pin-order file and the power reports, with a manifest of the commit and checksum of each file. It was built on the release run's layout, and its views' agreement check passed (runs/make-signoff-8.rst). doc/integration.rst describes each view and what the chip must provide.
 
@@ -58,7 +58,7 @@ Open:
 
 - margins move with each layout. Three layouts of release 1.1's netlist gave first-pass setup from +5.7 to +18.8 ps and hold from -0.6 to +8.2 ps (runs/first-pass-clock.rst), and the first two layouts of release 1.2's mend missed setup by 11 and 22 ps on the flow's views before the ready inputs left the gate enables (runs/ready-gates.rst). One cause stays: the full adders' negative sum arcs at the fast corner on the shortest compressor paths, which no pin on them can pay for with a buffer. The RE handshake still enters the input data gate, whose copies have been small enough in every layout. Release 1.2 closes with +10.2 ps at sign-off and +3.8 ps on the flow's slow view, after 33 threshold swaps in the timing ECO, and its set-selection paths keep only what the repair after the tree leaves them;
 - the idle ratio keeps 1.1 points to its limit of 15% (13.9%), against 3.1 in release 1.1, because the tree builder made 249 more clock buffers in this placement (runs/make-signoff-8.rst), which cost about 1 mW in every run; why its leaf clusters came out smaller was not looked into;
-- weaknesses found: the tracker's rings rely on symbol spacing (5 cycles of margin at LANES = 4) rather than an interlock, and the front end reads the sequencer's match in place on a timing argument, now with a match that comes after the next symbol's start kept from it; both are covered by assertions or runs, not by proof. The hold for a context's next occasion waits for the whole previous finish, even where its own write-back would have come late enough, so runs with back-pressure take a few hundred cycles longer. Covered short symbols (one to four REs in a symbol that a context covers) are unmatched by rule and were checked in a review case but are in no bench run. The `wrong_size` case checks the words and matrices of symbols of the wrong size for their sideband only, and allows `re_ready` low on any of their REs and on the two REs after them. Resets during a completion, or while a first RE waits behind one, were reasoned through but not run. The twelve bench runs together take 42 to 48 s here, over the sign-off command's advice of 40 s. A probe with carriers of 1 and 2 RBs, outside the specification's N_RB of 24 to 275, gave a latency of 29 cycles on a 2-RB symbol after a 275-RB symbol. The `response` case now runs at the `empty` run's clock offset, not at its own. The gating change rests on each unit's assertion that every input event follows a cycle with its root enable high, and on port checksums equal to those of the same RTL with every root gate forced open, not on a sequential equivalence proof. The equivalence proof in CI reads the routed netlist with the clock-gate copies merged back, a step that its script checks on the copies' structure, so a repair that builds one copy's enable from other cells stops it (seen once on the frozen netlist, runs/overflow-hold.rst). Six mutants survive the benches; each changes nothing at the ports of the design as built, for the reasons in doc/design_review.rst, where the reason for number 99 rests on reading the RTL, not on a proof. The FIFO register file's Liberty view draws about 8 mW, far above the specification's 1.2 mW for IR, and the sign-off drop uses the Liberty figure. The full-load power is taken over a steady-state window of 30,000 cycles. The `selection` and `overlap` cases reach the latency limit of 24 exactly. The global route counts overflow against a reserve of 15% on M5 to M7 and a quarter on M2 to M4. The router's hold repair works on a database with two corners loaded, and the flow's timing views and sign-off differ by about 4 ps on input-port hold.
+- weaknesses found: the tracker's rings rely on symbol spacing (5 cycles of margin at LANES = 4) rather than an interlock, and the front end reads the sequencer's match in place on a timing argument, now with a match that comes after the next symbol's start kept from it; both are covered by assertions or runs, not by proof. The hold for a context's next occasion waits for the whole previous finish, even where its own write-back would have come late enough, so runs with back-pressure take a few hundred cycles longer. Covered short symbols (one to four REs in a symbol that a context covers) are unmatched by rule and were checked in a review case but are in no bench run. The `wrong_size` case checks the words and matrices of symbols of the wrong size for their sideband only, and allows `re_ready` low on any of their REs and on the two REs after them. Resets during a completion, or while a first RE waits behind one, were reasoned through but not run. A symbol that ends within three cycles of a first RE that waited behind a completion is completed, as CHEST interface (RE input) states; a probe testbench outside the bench ran that input at LANES = 2 and 4, but no case plays it. The twelve bench runs together take 42 to 48 s here, over the sign-off command's advice of 40 s. A probe with carriers of 1 and 2 RBs, outside the specification's N_RB of 24 to 275, gave a latency of 29 cycles on a 2-RB symbol after a 275-RB symbol. The `response` case now runs at the `empty` run's clock offset, not at its own. The gating change rests on each unit's assertion that every input event follows a cycle with its root enable high, and on port checksums equal to those of the same RTL with every root gate forced open, not on a sequential equivalence proof. The equivalence proof in CI reads the routed netlist with the clock-gate copies merged back, a step that its script checks on the copies' structure, so a repair that builds one copy's enable from other cells stops it (seen once on the frozen netlist, runs/overflow-hold.rst). Six mutants survive the benches; each changes nothing at the ports of the design as built, for the reasons in doc/design_review.rst, where the reason for number 99 rests on reading the RTL, not on a proof. The FIFO register file's Liberty view draws about 8 mW, far above the specification's 1.2 mW for IR, and the sign-off drop uses the Liberty figure. The full-load power is taken over a steady-state window of 30,000 cycles. The `selection` and `overlap` cases reach the latency limit of 24 exactly. The global route counts overflow against a reserve of 15% on M5 to M7 and a quarter on M2 to M4. The router's hold repair works on a database with two corners loaded, and the flow's timing views and sign-off differ by about 4 ps on input-port hold.
 
 ## Using the repository
 
