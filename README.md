@@ -52,7 +52,7 @@ Every figure is from the `make signoff` run of release 1.2 (`1804f0b`, runs/make
 
 ## Status
 
-Closed: the specification, interface and design review table (doc/); the reference model and the sixteen generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the four mends at the ports with their cases and assertions, reviewed on their own; the ready inputs selecting at their registers instead of entering gate enables; the testbench, whose `empty` run plays the four newer cases after its own because the sign-off command takes twelve runs at most, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement with setup repair, clock tree with gate copies and the plain gate cell behind the RE handshake, repair with hold buffers on branches, global routing without overflow, detailed routing, the hold ECO and the timing ECO on the routed database, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts; the record file runs/signoff.csv, which the release run's record check matched; tb/pending, which is empty. The CI dry run (`.ci/run`) on a clean clone with an empty HOME passed for `0296a43`, the release with its documents up to the interface text, in 21 minutes, and for `e1d0319`, the release with its record, in 22 minutes.
+Closed: the specification, interface and design review table (doc/); the reference model and the sixteen generated cases; the whole RTL with all macros behind wrappers; the clock gating that follows each unit's work, reviewed on its own; every array read inside its array; the four mends at the ports with their cases and assertions, reviewed on their own; the ready inputs selecting at their registers instead of entering gate enables; the testbench, whose `empty` run plays the four newer cases after its own because the sign-off command takes twelve runs at most, with mutants and coverage in CI; the constraints for both modes; synthesis, floorplan with the frozen outline, pins, power grid, scan swap and stitch, placement with setup repair, clock tree with gate copies and the plain gate cell behind the RE handshake, repair with hold buffers on branches, global routing without overflow, detailed routing, the hold ECO and the timing ECO on the routed database, fill, GDS merge and the hand-off views; the hand-off set and its agreement check (`make handoff`, doc/integration.rst); the floorplan check on the placed and the final layout; the slack check and the equivalence proof in CI; the power script with reports by group and unit and drop maps (`make power`), the scan shift and the four-state reset scripts; the record file runs/signoff.csv, which the release run's record check matched; tb/pending, which is empty. The CI dry run (`.ci/run`) on a clean clone with an empty HOME passed for `0296a43`, the release with its documents up to the interface text, in 21 minutes, for `e1d0319`, the release with its record, in 22 minutes, and for `8ae13e5`, with the three-cycle exception in the documents, in 22 minutes.
 
 Open:
 
